@@ -1,0 +1,343 @@
+Kathakali-EQT interface
+=======================
+
+This page gives what you see at the ports and registers of ``kathakali_eqt``: every port, the
+AHB address map, every register, what happens when two requests meet on one address or resource,
+and what each reset does. The arithmetic and formats are in :doc:`plan`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 81.92 MHz
+   * - clk_smp
+     - in
+     - 1
+     -
+     - FFT clock, 102.4 MHz, asynchronous
+   * - clk_fab
+     - in
+     - 1
+     -
+     - fabric clock, 40.96 MHz, rising edges on every other clk_core rising edge
+   * - clk_ts
+     - in
+     - 1
+     -
+     - timestamp clock, 10.24 MHz, asynchronous
+   * - rst_core_n, rst_smp_n, rst_fab_n, rst_ts_n
+     - in
+     - 1 each
+     - asynchronous
+     - active-low reset of each clock domain
+   * - fft_valid
+     - in
+     - 1
+     - clk_smp
+     - a bin is present
+   * - fft_i, fft_q
+     - in
+     - 16 each
+     - clk_smp
+     - the bin, full scale 2**15
+   * - fft_index
+     - in
+     - 11
+     - clk_smp
+     - subcarrier index 0 to 2047
+   * - dm_valid
+     - out
+     - 2
+     - clk_core
+     - lane n holds a word
+   * - dm_data
+     - out
+     - 96
+     - clk_core
+     - lane n's word in bits 48n+47 to 48n
+   * - dm_ready
+     - in
+     - 2
+     - clk_core
+     - the demapper takes lane n's word at this edge
+   * - map_valid, map_data
+     - in
+     - 1, 32
+     - clk_core
+     - MAP stream word
+   * - map_ready
+     - out
+     - 1
+     - clk_core
+     - the word is taken at this edge
+   * - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready
+     - in
+     - 1, 16, 2, 1, 3, 32, 1
+     - clk_fab
+     - AHB-Lite slave inputs
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata
+     - out
+     - 1, 1, 32
+     - clk_fab
+     - AHB-Lite slave outputs
+   * - ahb_irq
+     - out
+     - 1
+     - clk_fab
+     - interrupt, high while an enabled IRQ_STATUS bit is set
+   * - ts_sync
+     - in
+     - 1
+     - clk_ts
+     - restarts the timestamp at 0
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - static in functional mode
+     - test mode (reset synchronizers bypassed) and scan shift enable
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - tester clock
+     - scan chain ends; scan_out is low unless test_mode is high
+
+Every output is driven from a register of its own clock, except scan_out, which is a chain's last
+register gated by test_mode. Transfers follow the usual valid/ready rule: a word moves at a rising
+edge with both high. dm_valid never falls without a transfer, and dm_data is stable while
+dm_valid is high.
+
+AHB address map
+---------------
+
+All accesses are 32-bit words (ahb_hsize = 2) at word-aligned addresses. Any other size, and
+any write to a memory window, gets an ERROR response and has no effect. Reads of unmapped
+addresses return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Access
+   * - 0x0000 to 0x003F
+     - registers
+     - see below
+   * - 0x2000 to 0x3FFF
+     - coefficient banks, word k = subcarrier k (lane k[0], bank k[1], address k[10:2])
+     - read
+   * - 0x4000 to 0x4FFF
+     - modem table: modem m's low word at 0x4000 + 8m, high word at 0x4004 + 8m
+     - read
+   * - 0x5000 to 0x53FF
+     - burst map RAM, 256 words
+     - read
+   * - 0x6000 to 0x63FF
+     - report half 0: report r's word 0 at 0x6000 + 8r, word 1 at 0x6004 + 8r
+     - read
+   * - 0x6400 to 0x67FF
+     - report half 1, laid out alike
+     - read
+
+Register writes complete with no wait state. A register read takes one wait state. A memory read
+takes three wait states, and one more each time it meets a write of the same address (see below).
+Reading a modem's low word reads both modem-table SRAMs and keeps the high word. A read of the high
+word returns the kept word with one wait state and no SRAM access, so the two words of an entry
+are always from one update.
+
+Registers
+---------
+
+Reset values apply after rst_fab_n for configuration and after rst_core_n for status and counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ID
+     - 31:0
+     - R
+     - 0x4B455131
+     - block identifier
+   * - 0x04
+     - CONTROL
+     - 3:0 MU_SHIFT, 15:8 REPORT_THRESHOLD
+     - RW
+     - 0x0104
+     - LMS step 2**-MU_SHIFT; reports a half collects before it is handed over
+   * - 0x08
+     - INGRESS_LATENCY
+     - 31:0
+     - RW
+     - 0
+     - timestamp counts subtracted from each symbol's stamp
+   * - 0x0C
+     - SYMBOL_HALF
+     - 15:0
+     - RW
+     - 102
+     - half-width of the map activation window, in timestamp counts
+   * - 0x10
+     - PREAMBLE_MASK
+     - 10:0
+     - RW
+     - 0x5A5
+     - sign(k) is -1 when k AND PREAMBLE_MASK has odd parity
+   * - 0x14
+     - PILOT_AMPLITUDE
+     - 15:0
+     - RW
+     - 0x5A82
+     - pilot amplitude, full scale 2**15
+   * - 0x18
+     - STATUS
+     - 0 MAP_REJECTED, 1 MAP_LATE, 2 FIFO_OVERFLOW, 3 REPORT_LOST (W1C); 8 MAP_CURRENT,
+       9 FROZEN, 10 TIMESTAMP_VALID, 13:11 pending maps (R)
+     - R, W1C
+     - 0
+     - sticky errors and live state
+   * - 0x1C
+     - IRQ_STATUS
+     - 0 FREEZE, 1 REPORT_READY
+     - R, W1C
+     - 0
+     - FREEZE is set when a probe freezes the banks; writing 1 clears it and unfreezes.
+       REPORT_READY is set when a half becomes ready
+   * - 0x20
+     - IRQ_ENABLE
+     - 1:0
+     - RW
+     - 0
+     - ahb_irq = OR of IRQ_STATUS AND IRQ_ENABLE
+   * - 0x24
+     - REPORT_STATUS
+     - 0 HALF0_READY, 1 HALF1_READY, 15:8 HALF0_COUNT, 23:16 HALF1_COUNT (R); writing 1 to bit 0
+       or 1 releases that half
+     - R, W
+     - 0
+     - report queue hand-over
+   * - 0x28
+     - DROP_COUNT
+     - 15:0
+     - R, write clears
+     - 0
+     - bins dropped as unassigned, saturating
+   * - 0x2C
+     - OVERFLOW_COUNT
+     - 15:0
+     - R, write clears
+     - 0
+     - symbols truncated by FIFO overflow, saturating
+   * - 0x30
+     - REPORT_LOST_COUNT
+     - 15:0
+     - R, write clears
+     - 0
+     - reports lost for want of a released half, saturating
+   * - 0x34
+     - TIMESTAMP
+     - 31:0
+     - R
+     - 0
+     - the timestamp as seen on clk_core
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - MAP loader write and classifier look-up on the map RAM in one cycle
+     - The look-up goes first. The write waits in the loader's four-word buffer, and map_ready
+       falls when the buffer is full.
+   * - MAP word for a slot while another map is current
+     - Always a different slot: a map is written only into a free slot, never into the current
+       or a pending one.
+   * - Lane write-back and lane read of one bank in one cycle
+     - The read goes first. The write-back waits in the bank's one-entry buffer and retires in the
+       next cycle without a read of that bank.
+   * - AHB read of an SRAM address that port 0 writes at the same clk_fab edge
+     - The read's data is discarded and the read is repeated at the next clk_fab edge, adding one
+       wait state. The read returns the new value.
+   * - AHB read of a modem entry during its update
+     - The low-word read and the kept high word come from one SRAM read cycle, so both words are
+       from one update, before or after it.
+   * - Report half swap while software reads
+     - Hardware never writes a half that is ready or not yet released. Reading a half that
+       hardware owns returns whatever it holds; the order is free.
+   * - Both halves owned by software at a frame start
+     - The frame's reports are lost and counted; the modem table is still updated.
+   * - FIFO full while the FFT sends (fft_valid cannot be held off)
+     - The bin and the rest of its symbol are dropped; the symbol is counted in OVERFLOW_COUNT;
+       the FIFO resumes at the next symbol start.
+   * - IRQ_STATUS.FREEZE cleared while a probe's preamble is still arriving
+     - The freeze is set again at the end of that probe's final preamble.
+   * - W1C write to STATUS in the same cycle as a new error
+     - The new error stays set.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer, so logic
+leaves reset on the second rising edge of its clock after the port rises. While a domain is in
+reset, no port of that domain accepts a transfer: map_ready and ahb_hreadyout's transfers are
+refused, dm_valid is low, and bins on the FFT port are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Survives
+     - Minimum length
+   * - rst_core_n
+     - classifier, pending and current maps, lanes and output buffers, estimator, CORDIC, report
+       unit state (queue ownership, counts), status and counters, FIFO read side (the write side
+       is flushed through the handshake)
+     - SRAM contents, configuration registers, timestamp
+     - 4 clk_core cycles (48.8 ns)
+   * - rst_smp_n
+     - FIFO write side and pair packer; the FIFO is flushed through the handshake, and the read
+       side drops nothing already read
+     - everything else
+     - 4 clk_smp cycles (39.1 ns)
+   * - rst_fab_n
+     - AHB slave, configuration registers (back to reset values), IRQ_ENABLE, read registers
+     - SRAM contents, status and counters, the freeze, report queue ownership
+     - 4 clk_fab cycles (97.7 ns)
+   * - rst_ts_n
+     - timestamp counter and its valid flag; no map becomes current until the flag is high
+       again
+     - everything else, including the current map
+     - 4 clk_ts cycles (390.7 ns)
+
+After rst_core_n the write side of the FIFO drops bins until the handshake has completed and a new
+symbol starts. A map word offered in the first clk_core cycle after the port rises is refused
+(map_ready is still low), and map_ready rises in the third. An AHB transfer started in the first
+two clk_fab cycles after rst_fab_n rises is ignored: it completes with OKAY, a read returns 0 and a
+write has no effect. Start the first transfer in the third cycle or later. Resets may be applied
+together, in any order, and from any state; each completes its own part independently.
+
+Test mode
+---------
+
+With test_mode high the reset synchronizers are bypassed, so the tester drives each domain's reset
+directly, and scan_out shows the chain ends. After test mode, apply all four resets.
