@@ -134,7 +134,8 @@ addresses return 0.
      - registers
      - see below
    * - 0x2000 to 0x3FFF
-     - coefficient banks, word k = subcarrier k (lane k[0], bank k[1], address k[10:2])
+     - coefficient banks, word k = subcarrier k (lane k[0], bank k[1], address k[10:2]), I in
+       bits 31:16 and Q in bits 15:0
      - read
    * - 0x4000 to 0x4FFF
      - modem table: modem m's low word at 0x4000 + 8m, high word at 0x4004 + 8m
@@ -180,7 +181,7 @@ Reset values apply after rst_fab_n for configuration and after rst_core_n for st
      - 3:0 MU_SHIFT, 15:8 REPORT_THRESHOLD
      - RW
      - 0x0104
-     - LMS step 2**-MU_SHIFT; reports a half collects before it is handed over
+     - LMS step 2**-MU_SHIFT; reports a half collects before it is handed over (0 acts as 1)
    * - 0x08
      - INGRESS_LATENCY
      - 31:0
@@ -201,7 +202,7 @@ Reset values apply after rst_fab_n for configuration and after rst_core_n for st
      - sign(k) is -1 when k AND PREAMBLE_MASK has odd parity
    * - 0x14
      - PILOT_AMPLITUDE
-     - 15:0
+     - 14:0
      - RW
      - 0x5A82
      - pilot amplitude, full scale 2**15

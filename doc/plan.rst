@@ -118,7 +118,8 @@ keeps the top n bits of u, sets the next bit and clears the rest, then subtracts
 axis with n = 0 decides 0. Odd b therefore gives a rectangular, not a cross, constellation. This
 decision feeds only the weight update and the MER sums. The demapper receives z.
 
-A pilot's decision is the known value ``(sign(k) * PILOT_AMPLITUDE, 0)``.
+A pilot's decision is the known value ``(sign(k) * PILOT_AMPLITUDE, 0)``, with PILOT_AMPLITUDE
+from 0 to 32767.
 
 Weight update
 ~~~~~~~~~~~~~
@@ -144,9 +145,9 @@ bank, and the second symbol reads it back as h1 and forms ``h = ((h1i + pi) >>> 
 
 The coefficient unit turns h into a weight::
 
-   P  = hi*hi + hq*hq                   (unsigned, below 2**31)
+   P  = hi*hi + hq*hq                   (unsigned, at most 2**31)
    if P = 0: w = (0, 0)
-   s  = number of leading zeros of P as a 32-bit word (1 to 31)
+   s  = number of leading zeros of P as a 32-bit word (0 to 31)
    N  = ((P << s) mod 2**32) >> 22      (10 bits, 512 to 1023)
    R  = floor(2**19 / N)                (513 to 1024)
    wi = sat16(round(hi * R * 2**(s-14)))
@@ -227,7 +228,7 @@ Burst map
 ---------
 
 The MAP processor sends each map as a stream of 32-bit words, one per cycle with map_valid and
-map_ready both high. A map for n bursts has 43 + n words in this order:
+map_ready both high. A map for n bursts has 46 + n words in this order:
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +242,11 @@ map_ready both high. A map for n bursts has 43 + n words in this order:
    * - 2 to n+1, descriptors
      - bits 8:0 modem (0 to 511), bits 12:9 b (bits a symbol, 1 to 12), bits 14:13 P (1 or 2),
        bit 15 probe, bits 31:16 zero
-   * - n+2 to n+41, contexts
+   * - n+2 to n+44, contexts
      - minislots 6i to 6i+5 of word i (0 to 42; word 42 holds minislots 252 to 255): minislot
        6i+j uses bits 5j+4:5j. Bit 5j+4 marks the minislot assigned, bits 5j+3:5j give its burst
        (0 to n-1). Bits 31:30 are zero.
-   * - n+42, check
+   * - n+45, check
      - the XOR of all earlier words of the map
 
 The loader stores each map in one of four 64-word slots of the map RAM (slot base 64s): the
@@ -348,6 +349,9 @@ of minislots, only one burst is open in a symbol at a time. With ``r(v) = v >>> 
 - Power: ``W += (r(hi)**2 + r(hq)**2) >>> 4`` (24 bits) and the bin count n.
 - Summary: the largest ``(|wi| + |wq|) >> 9`` (8 bits) of the weights the coefficient unit
   computed for the burst.
+
+A burst that has no final-preamble bin in its frame (its preamble is cut off by the frame's end)
+reports angles, power and summary of 0.
 
 When the burst's run ends (another burst, a symbol start or a frame end), each complex sum is
 normalized: both components are shifted right by the smallest s >= 0 at which both fit in 11

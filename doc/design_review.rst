@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by reviewers who had no part in it. Each
+finding below has its failing case, the fix now in :doc:`plan`, and the bench run or flow run that
+covers it. A cover marked *open* has not run yet; the README lists what is open.
+
+Bench runs are the plusargs entries of ``design.json`` (``tb/README.rst`` maps them). Flow runs
+are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A bank conflict that holds the issue makes a gap, which sets up the next conflict L cycles
+       later, so the issue locks at one pair in two cycles and the FIFO overflows at the FFT's
+       peak rate.
+     - serious
+     - The issue never waits for a bank. A write-back that meets a read waits in a one-entry
+       buffer per bank.
+     - bench workload (throughput figure), smallsym (gaps, odd lengths, exclusion bands)
+   * - R2
+     - A new map becomes current one symbol early, because the last symbol of a frame leaves the
+       FFT after the next frame's start time.
+     - serious
+     - Each symbol is stamped at its first bin with the timestamp less INGRESS_LATENCY, and the
+       map becomes current within half a symbol of its start.
+     - bench mapcases (frame boundary between data and the next preamble)
+   * - R3
+     - A probe's estimates are overwritten long before software can read them, and a manual
+       freeze breaks later bursts.
+     - serious
+     - Hardware freezes the banks after the probe's final preamble and raises ahb_irq; software
+       clears it; bursts processed while frozen are flagged.
+     - bench probe
+   * - R4
+     - A reset of one domain alone makes a Gray pointer jump, moves SRAM controls near a clock
+       edge, or swaps a map early.
+     - serious
+     - Per-reset table, a four-phase flush handshake with live flags, Gray counts used only while
+       valid, synchronous reset of SRAM control registers.
+     - bench resets, reset_minimum
+   * - R5
+     - The MAP stream has no framing, the map store overflows, and bins before the first map read
+       random contents.
+     - serious
+     - Header with marker and burst count, check word, four 64-word slots, map_ready low with no
+       free slot, rejection with a sticky error, bins dropped until a map is current.
+     - bench mapcases
+   * - R6
+     - Each dout1 pin may carry only 27.6 fF, which a 40 um channel with a read mux far away cannot
+       meet.
+     - serious
+     - A read register per macro beside it, one 32-bit read bus, channels sized from a track count.
+     - flow floorplan check, sign-off electrical check, global-route congestion (open)
+   * - R7
+     - In shift, registers on the small clk_smp and clk_ts trees arrive 1.5 to 2 ns before the mean,
+       outside the port-skew window of 1.2 ns.
+     - serious
+     - Pad the clk_smp and clk_ts roots to within 0.5 ns of clk_core; chains start and end on
+       clk_core or clk_fab registers.
+     - sign-off clocks check in shift, own insertion-delay script (open)
+   * - R8
+     - A zero-wait SRAM read or a clk_core register on an AHB port cannot meet the 11.0 ns budget.
+     - serious
+     - Every ahb_* port is registered on clk_fab; memory reads take three wait states.
+     - sign-off timing of ahb_* ports (open), bench ahb
+   * - R9
+     - Rounded periods and uncertainties in the lock were looser than the exact figures.
+     - serious
+     - The lock and the constraints use the exact figures.
+     - sign-off sdc check in every CI run of early
+   * - R10
+     - FIFO overflow was undefined while the valid-only FFT port keeps sending.
+     - medium
+     - FIFO depth and tolerated stall stated; overflow drops the rest of the symbol, is counted,
+       and the FIFO resumes at the next symbol.
+     - bench backpressure
+   * - R11
+     - An unpaired last even bin waits for the next symbol, and a last-bin flag cannot be known.
+     - medium
+     - Symbol start where the index does not increase, half pair closed on a gap or a falling
+       fft_valid, a symbol-start flag in the lane word.
+     - bench smallsym
+   * - R12
+     - AHB reads colliding with port-0 writes return undefined data, a 64-bit modem entry can be
+       torn, and report ownership is unstated.
+     - medium
+     - Address compare with a repeated read, the low-word read keeps the high word, release bits
+       for report halves with a rule for both halves full.
+     - bench ahb
+   * - R13
+     - A transfer in the first cycles after rst_fab_n is lost or breaks the AHB reset rule.
+     - medium
+     - The first two clk_fab cycles after reset ignore transfers; integration notes say to start
+       in the third.
+     - bench resets
+   * - R14
+     - Stages too deep for the slow corner (an 8 by 8 complex product and add needs 10.1 ns).
+     - medium
+     - Three-stage complex multiply and two-stage LMS product, output latency 9.
+     - placed slow-corner timing (open)
+   * - R15
+     - The band between two full macro rows is too small for a lane with its coefficient unit.
+     - medium
+     - No macro row stands over the centre, so the lanes extend north.
+     - placement density map and floorplan check (open)
+   * - R16
+     - The SRAMs' 0.04 ns address and mask slew limit is met by no cell.
+     - medium
+     - The pins are listed under the sign-off macro-pin entries, with a run-time Liberty copy and
+       a driver at each pin.
+     - sign-off electrical check (open)
+   * - R17
+     - With every strap as a supply pin, the IR drop reads under 1% and shows nothing.
+     - medium
+     - The supply enters at the strap ends on all four edges, which the sign-off feed points give.
+     - sign-off ir check (open)
+   * - R18
+     - The modem table's frequency offset and pre-equalizer summary had no source.
+     - low
+     - The rotation between the two preamble symbols goes to the CORDIC, and the coefficient unit
+       gives a per-burst summary.
+     - bench workload (reports and modem entries against the model)
+   * - R19
+     - scan_en and test_mode were held only in shift, and resets were left in shifted states.
+     - low
+     - Both are 0 by case analysis in func, and all four resets are applied after test mode.
+     - sign-off sdc and constrained checks, scan shift simulation (open)
+   * - R20
+     - The cell estimate was low against the placed count.
+     - low
+     - The estimate is about 41,800 cells before scan and repair; the first synthesis sets the
+       planned size.
+     - first synthesis record in runs/ (open)
+   * - R21
+     - clk_core must reach about 2.8 mm each way from the south centre, 2.6 to 3.6 ns at ss
+       against 3.5 ns.
+     - low
+     - A designed trunk from the centre.
+     - own insertion-delay script at every corner (open)
+   * - R22
+     - Demapper pin locations were inconsistent.
+     - low
+     - Each lane's pins leave the south edge between its two banks.
+     - flow floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Symbol starts do not fall on whole timestamp counts, so a stamp one count short of the start
+       time made the map current one symbol late. A map that arrived during its frame became
+       current part-way through, and with no frame length the old map stayed in force.
+     - serious
+     - A map becomes current at the symbol whose stamp lies within SYMBOL_HALF of its start, on
+       either side. A map that misses that symbol is discarded as late. The header carries the
+       frame length K, after which the map ends.
+     - bench mapcases (early and late stamps, late map, frame expiry)
+   * - S2
+     - A context-reuse check rejected the next frame's map whenever the current frame used all 16
+       bursts, and a processor numbering bursts from 0 in every map lost every second frame.
+     - serious
+     - Burst numbers are local to a map. Reports are placed at the frame start, each closed burst
+       is parked in its own report slot, and the frame's sums are written out within 600 cycles of
+       its end, before the next frame's first data symbol.
+     - bench mapcases (consecutive frames of 16 bursts numbered from 0)
