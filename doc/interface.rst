@@ -285,7 +285,7 @@ Where requests meet
      - Hardware never writes a half that is ready or not yet released. Reading a half that
        hardware owns returns whatever it holds; the order is free.
    * - Both halves owned by software at a frame start
-     - The frame's reports are lost and counted; the modem table is still updated.
+     - The frame's reports are lost and counted, and its bursts do not update the modem table.
    * - FIFO full while the FFT sends (fft_valid cannot be held off)
      - The bin and the rest of its symbol are dropped; the symbol is counted in OVERFLOW_COUNT;
        the FIFO resumes at the next symbol start.
@@ -321,7 +321,7 @@ refused, dm_valid is low, and bins on the FFT port are dropped.
      - everything else
      - 4 clk_smp cycles (39.1 ns)
    * - rst_fab_n
-     - AHB slave, configuration registers (back to reset values), IRQ_ENABLE, read registers
+     - AHB slave, configuration registers (back to reset values), IRQ_ENABLE
      - SRAM contents, status and counters, the freeze, report queue ownership
      - 4 clk_fab cycles (97.7 ns)
    * - rst_ts_n

@@ -351,7 +351,9 @@ of minislots, only one burst is open in a symbol at a time. With ``r(v) = v >>> 
   computed for the burst.
 
 A burst that has no final-preamble bin in its frame (its preamble is cut off by the frame's end)
-reports angles, power and summary of 0.
+reports modem 0 with angles and power of 0, and does not update the modem table. A burst's final
+preamble symbol must hold at least two of its pairs, so that two bursts never close in
+consecutive cycles; a minislot alone holds four.
 
 When the burst's run ends (another burst, a symbol start or a frame end), each complex sum is
 normalized: both components are shifted right by the smallest s >= 0 at which both fit in 11
@@ -421,8 +423,9 @@ every frame placed in it is written. If the other half is not released, the fram
 lost and counted (REPORT_LOST_COUNT, STATUS.REPORT_LOST). Software reads a ready half and releases
 it by writing REPORT_STATUS.
 
-The modem table holds one 64-bit entry per modem, updated by each of its bursts: the low word as
-report word 0, and the high word with power in bits 24:16 and the summary in bits 7:0.
+The modem table holds one 64-bit entry per modem, updated by each of its bursts when the frame's
+reports are written: the low word as report word 0, and the high word with power in bits 24:16 and
+the summary in bits 7:0. Both words of an entry are written in the same cycle.
 
 Timestamp
 ---------
