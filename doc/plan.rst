@@ -149,7 +149,7 @@ The coefficient unit turns h into a weight::
    if P = 0: w = (0, 0)
    s  = number of leading zeros of P as a 32-bit word (0 to 31)
    N  = ((P << s) mod 2**32) >> 22      (10 bits, 512 to 1023)
-   R  = floor(2**19 / N)                (513 to 1024)
+   R  = floor(2**19 / N)                (512 to 1024)
    wi = sat16(round(hi * R * 2**(s-14)))
    wq = sat16(round(-hq * R * 2**(s-14)))
 
@@ -306,13 +306,18 @@ Both lanes take one bin each per core cycle, in step. Cycle 0 is the FIFO read.
    * - 18
      - write-back to the bank (L = 15 clock edges after the read)
 
-L is odd, so while bins stream the write-back meets a read of the other bank. A write-back that
-meets a read of its own bank waits in a one-entry buffer in front of that bank and retires in the
-next cycle in which the bank is not read. No read may hit the buffered address; a subcarrier
-returns only a symbol later (over 1,600 cycles). The issue waits one cycle only in the one case
-that would overflow the buffer: two back-to-back reads of one bank exactly L cycles after two
-others. That needs index jumps of an even number of pairs L cycles apart, and never occurs inside
-a contiguous symbol or at a symbol wrap.
+L is odd, so while bins stream the write-back meets a read of the other bank, and both banks are
+busy in every cycle. A write-back that meets a read of its own bank (after an index jump by an even
+number of pairs) waits in a one-entry buffer in front of that bank and retires in the first cycle
+in which the bank is neither read nor written. In a contiguous stream that is the next pause of the
+stream, at most the FIFO's backlog (under 50 cycles) later, against a subcarrier's return a symbol
+(over 1,600 cycles) later, so no read hits the buffered address.
+
+The issue waits only when a pair's read would find its bank's buffer occupied with another
+write-back arriving in the same cycle, which would overflow the buffer. Each lane computes this
+three cycles ahead (``bank_hold``) from its buffer, its write-backs in flight and the banks of the
+pairs already issued. It needs an even index jump while a write-back is already held, so it is
+rare, and the workload's throughput figure includes it.
 
 Each lane's output buffer holds 10 words, enough for every bin in flight, so with dm_ready high
 the issue never waits for a credit.
