@@ -218,6 +218,7 @@ and an overflow flag.
 The FIFO holds 16 entries. When a pair completes and the FIFO is full, that bin and the rest of
 its symbol are dropped. The write side sets the overflow flag in the next entry it writes, at the
 next symbol start, and the core counts one truncated symbol (OVERFLOW_COUNT, STATUS.FIFO_OVERFLOW).
+If the FIFO is still full at that symbol start, the run of truncated symbols counts once.
 At the FFT's peak rate of 0.625 pairs a core cycle, the FIFO and the two output buffers absorb a
 dm_ready low time of at least 20 core cycles without loss.
 
@@ -435,9 +436,11 @@ the summary in bits 7:0. Both words of an entry are written in the same cycle.
 Timestamp
 ---------
 
-The timestamp counts clk_ts cycles in 32 bits. A clk_ts edge with ts_sync high restarts it at 0.
-The count crosses into clk_core as a Gray code with a valid flag. The flag falls three clk_ts
-cycles before a restart and rises three after it, and a reset of either side clears it. While it
+The timestamp counts clk_ts cycles in 32 bits. A clk_ts edge with ts_sync high restarts it at 0,
+so that the count always equals the number of clk_ts edges since that edge. The count crosses into
+clk_core as a Gray code with a valid flag. The flag is low from the ts_sync edge until six edges
+later, and the count jumps in the middle of that time. A reset of either side clears the flag.
+After rst_ts_n the count starts from 0 and the flag rises three edges after the reset ends. While it
 is low, TIMESTAMP holds its last value and STATUS.TIMESTAMP_VALID is low.
 
 Throughput and latency
@@ -497,7 +500,10 @@ handshake.
    live, lowers write_live, clears its pointer and drops bins, and step 1 follows.
 
 Pointers are used only while both flags are high, so a pointer that jumps in reset is never read.
-The FIFO's storage words are read on clk_core only behind a synchronized pointer.
+A reset on one side moves its flag and its Gray count at the same instant, so one clock edge can
+catch the old flag with new count bits. Each receiving side therefore holds every synchronized
+pointer and count for one more cycle and uses it only if the flag is still high then. The
+FIFO's storage words are read on clk_core only behind a synchronized pointer.
 
 clk_fab is synchronous to clk_core. Paths between them are timed, with the 0.3 ns port alignment
 added to the uncertainty in both directions.
@@ -531,8 +537,9 @@ Ingress FIFO to classifier
 MAP loader and classifier
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The classifier owns port 0 of the map RAM. Its own look-ups come first, then descriptor loads,
-then the loader's writes.
+The classifier owns port 0 of the map RAM. Its own look-ups come first, then the loader's writes,
+then descriptor loads, except that descriptor loads go ahead of writes while a map activation waits
+for them. A context word is read only when the pair needs a different word from the last one.
 
 .. list-table::
    :header-rows: 1

@@ -82,8 +82,6 @@ module classifier (
     wire        head_even_valid = fifo_entry[65];
     wire        head_odd_valid = fifo_entry[64];
 
-    // ---------------------------------------------------------------- activation window
-
     // Compare the stamp with the oldest pending map every cycle
     reg  [31:0] stamp;
     reg  [31:0] offset;
@@ -123,7 +121,7 @@ module classifier (
     wire window_settling = pending_valid && window_valid && (pending_age != 2'd3);
     wire pending_current = pending_valid && (pending_age != 2'd0);
 
-    // ---------------------------------------------------------------- descriptor preload
+    // Descriptor preload
 
     reg  [4:0] preload_count;
     reg        tag1_context;
@@ -137,9 +135,11 @@ module classifier (
 
     wire       preload_want = pending_current && (preload_count != pending_bursts);
     wire       preload_done = pending_current && (preload_count == pending_bursts) && !tag1_descriptor && !tag2_descriptor;
-    wire [7:0] preload_address = {pending_slot, 6'd2 + {2'd0, preload_count[3:0]}};
+    // Keep the idle address known, since the queue entry behind pending_slot has no reset
+    wire [1:0] preload_slot = pending_slot & {2{pending_current}};
+    wire [7:0] preload_address = {preload_slot, 6'd2 + {2'd0, preload_count[3:0]}};
 
-    // ---------------------------------------------------------------- symbol start decision
+    // Symbol start decision
 
     reg        current_valid;
     reg  [1:0] current_slot;
@@ -219,8 +219,6 @@ module classifier (
     assign map_current = current_valid;
     assign map_late = pending_drop;
 
-    // ---------------------------------------------------------------- map RAM port 0
-
     // Divide the minislot by six
     // m * 171 >> 10 equals m / 6 for every m below 256.
     wire [7:0]  minislot = head_pair[9:2];
@@ -293,7 +291,7 @@ module classifier (
         end
     end
 
-    // ---------------------------------------------------------------- cycle 1
+    // Cycle 1
 
     reg        stage1_valid;
     reg        stage1_start;
@@ -332,7 +330,7 @@ module classifier (
         stage1_samples <= fifo_entry[63:0];
     end
 
-    // ---------------------------------------------------------------- cycle 2
+    // Cycle 2
 
     reg        stage2_valid;
     reg        stage2_start;
@@ -402,34 +400,25 @@ module classifier (
     wire [3:0] burst = context_field[3:0];
 
     // Descriptor of the burst, from the table of the pair's map
-    wire [15:0] descriptor_zero;
-    wire [15:0] descriptor_one;
+    // The table keeps bit 14 of P only, since P is 1 or 2.
+    wire [14:0] descriptor;
 
-    descriptor_table u_table0 (
+    descriptor_table u_descriptors (
         .clk          (clk),
         .scan_en      (scan_en),
-        .write_enable (tag2_descriptor && !tag2_table),
+        .write_enable (tag2_descriptor),
+        .write_table  (tag2_table),
         .write_row    (tag2_row),
-        .write_data   (map_ram_dout[15:0]),
+        .write_data   ({map_ram_dout[15:14], map_ram_dout[12:0]}),
+        .read_table   (stage2_table),
         .read_row     (burst),
-        .read_data    (descriptor_zero)
+        .read_data    (descriptor)
     );
 
-    descriptor_table u_table1 (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .write_enable (tag2_descriptor && tag2_table),
-        .write_row    (tag2_row),
-        .write_data   (map_ram_dout[15:0]),
-        .read_row     (burst),
-        .read_data    (descriptor_one)
-    );
-
-    wire [15:0] descriptor = stage2_table ? descriptor_one : descriptor_zero;
     wire [8:0]  modem = descriptor[8:0];
     wire [3:0]  bits = descriptor[12:9];
-    wire        two_symbols = descriptor[14];
-    wire        probe = descriptor[15];
+    wire        two_symbols = descriptor[13];
+    wire        probe = descriptor[14];
 
     // Decide the roles
     wire       in_preamble = stage2_symbol_zero || (two_symbols && stage2_symbol_one);
@@ -502,7 +491,7 @@ module classifier (
         end
     end
 
-    // ---------------------------------------------------------------- tagged bins
+    // Tagged bins
 
     reg  [9:0] lane_pair;
     reg [31:0] lane_i;
@@ -558,8 +547,6 @@ module classifier (
         end
     end
 
-    // ---------------------------------------------------------------- credits
-
     // Take a credit per bin issued, return it per bin dropped or sent
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -570,8 +557,6 @@ module classifier (
             credit_odd <= credit_odd - {3'd0, issue && head_odd_valid} + {3'd0, lane_dropped[1]} + {3'd0, lane_sent[1]};
         end
     end
-
-    // ---------------------------------------------------------------- events
 
     // Delay the events to cycle 6
     wire [3:0]  flags_now = {stage2_valid && burst_first && final_preamble,

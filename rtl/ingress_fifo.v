@@ -16,7 +16,7 @@ module ingress_fifo (
     output reg         fifo_overflow_symbol
 );
 
-    // ---------------------------------------------------------------- clk_smp side
+    // Pair packing on clk_smp
 
     wire        emit_valid;
     wire        emit_start;
@@ -152,8 +152,6 @@ module ingress_fifo (
             assign rows[78*row +: 78] = entry;
         end
     endgenerate
-
-    // ---------------------------------------------------------------- clk_core side
 
     // Write side state seen on clk_core
     wire       write_live_sync;

@@ -51,8 +51,6 @@ module map_loader (
 
     wire accept = map_valid && map_ready;
 
-    // ---------------------------------------------------------------- word checks
-
     // Check a header
     wire [4:0] word_bursts = map_data[20:16];
     wire [7:0] word_frames = map_data[15:8];
@@ -113,7 +111,7 @@ module map_loader (
     // Pick the lowest free slot
     wire [1:0] free_slot = !busy[0] ? 2'd0 : !busy[1] ? 2'd1 : !busy[2] ? 2'd2 : 2'd3;
 
-    // ---------------------------------------------------------------- word stream
+    // Word stream
 
     wire       header_state = (state == HEADER) || (state == HUNT);
     wire       header_taken = accept && header_state && header_good;
@@ -221,8 +219,6 @@ module map_loader (
         end
     end
 
-    // ---------------------------------------------------------------- write buffer
-
     // Four words, head in entry 0
     reg  [3:0]  buffer_valid;
     reg  [3:0]  buffer_last;
@@ -262,8 +258,6 @@ module map_loader (
     assign map_write_valid = buffer_valid[0];
     assign map_write_address = buffer_address[0];
     assign map_write_data = buffer_data[0];
-
-    // ---------------------------------------------------------------- slots
 
     // Queue of complete maps, oldest in entry 0
     reg  [3:0]  queue_valid;
@@ -351,8 +345,6 @@ module map_loader (
             map_rejected <= header_bad || (complete && !check_good);
         end
     end
-
-    // ---------------------------------------------------------------- map_ready
 
     // Accept a header only into a free slot, and only once the last map is written
     wire       word_next_is_header = header_state ? !header_taken : (accept && (state == CHECK));

@@ -68,11 +68,16 @@ module timestamp (
     end
 
     // Convert Gray to binary
+    // Each bit is the XOR of the Gray bits above it, formed as a five-level prefix.
     reg  [31:0] binary;
+    integer level;
     integer bit_index;
     always @* begin
-        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
-            binary[bit_index] = ^(gray_held >> bit_index);
+        binary = gray_held;
+        for (level = 1; level < 32; level = level * 2) begin
+            for (bit_index = 0; bit_index < 32 - level; bit_index = bit_index + 1) begin
+                binary[bit_index] = binary[bit_index] ^ binary[bit_index + level];
+            end
         end
     end
 
