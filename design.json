@@ -31,41 +31,95 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.20703125, "target_ns": 12.20703125},
-    {"port": "clk_smp", "period_ns": 9.765625, "target_ns": 9.765625},
-    {"port": "clk_fab", "period_ns": 24.4140625, "target_ns": 24.4140625},
-    {"port": "clk_ts", "period_ns": 97.65625, "target_ns": 97.65625}
+    {
+      "port": "clk_core",
+      "period_ns": 12.20703125,
+      "target_ns": 12.20703125
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 24.4140625,
+      "target_ns": 24.4140625
+    },
+    {
+      "port": "clk_ts",
+      "period_ns": 97.65625,
+      "target_ns": 97.65625
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_smp_n", "active": "low", "sync": false},
-    {"port": "rst_fab_n", "active": "low", "sync": false},
-    {"port": "rst_ts_n", "active": "low", "sync": false}
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ts_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_kathakali_eqt",
-    "files": ["tb/tb_ahb_monitor.sv", "tb/tb_lane_monitor.sv", "tb/tb_kathakali_eqt.sv"],
+    "files": [
+      "tb/tb_lane_monitor.sv",
+      "tb/tb_ahb_monitor.sv",
+      "tb/tb_kathakali_eqt.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=probe",
       "+test=mapcases",
-      "+test=smallsym",
+      "+test=smallsym +stall=1",
       "+test=ahb",
       "+test=collide",
       "+test=overflow",
       "+test=resets",
-      "+test=sweep",
+      "+test=sweep +seed=1",
+      "+test=sweep +seed=2",
       "+test=testmode"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/kathakali_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/kathakali_eqt_func.sdc"]},
-  "goal": {"figure": "bench_throughput_mbins", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/kathakali_eqt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mbins",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

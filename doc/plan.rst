@@ -266,6 +266,12 @@ symbol, which is the frame's symbol 0. With d at or above SYMBOL_HALF the map ha
 it is discarded (STATUS.MAP_LATE) and the next pending map is tried at the same symbol. With d
 below -SYMBOL_HALF the map waits. No map becomes current while the timestamp is invalid.
 
+The classifier does not wait for a symbol start to find a late map. Between symbols it compares
+the oldest pending map with the running stamp (TIMESTAMP - INGRESS_LATENCY) and discards it as
+soon as d reaches SYMBOL_HALF. The running stamp only grows, so this discards exactly the maps that
+the next symbol start would find late, and the next map's descriptors are loaded before that
+symbol starts instead of stalling its first pair.
+
 A current map ends after its K-th symbol, or when another map becomes current. Bins of a
 symbol with no current map, and bins of unassigned minislots, are dropped and counted
 (DROP_COUNT). They produce no demapper word.
