@@ -130,8 +130,8 @@ module preamble_estimator (
 
     // Pair each bin with the bin before it
     // The two bins of a pair lie in one minislot, so they belong to one burst. The
-    // masks here use the valid bits alone, and the counted flags gate the terms in
-    // stage 2, which keeps the burst compare out of the multiplier stage. A gap in
+    // masks here use the valid bits alone, and the counted flags gate the terms
+    // ahead of the sums, which keeps the burst compare out of the products. A gap in
     // fft_valid can split a pair over two entries; then the last bin stands in for
     // the missing even bin.
     wire last_usable = last_valid & ~restart;
@@ -145,8 +145,6 @@ module preamble_estimator (
     wire signed [7:0] even_q = est_valid[0] ? est_h_q[15:8] : stand_in_q;
     wire signed [7:0] odd_i = est_h_i[31:24];
     wire signed [7:0] odd_q = est_h_q[31:24];
-    wire signed [7:0] own_i = est_h_i[15:8];
-    wire signed [7:0] own_q = est_h_q[15:8];
     wire              within_valid = est_valid[1] & (est_valid[0] | split_valid);
     wire signed [7:0] within_i = within_valid ? odd_i : 8'sd0;
     wire signed [7:0] within_q = within_valid ? odd_q : 8'sd0;
@@ -161,96 +159,67 @@ module preamble_estimator (
     wire signed [7:0] second1_i = est_second_i[15:8];
     wire signed [7:0] second1_q = est_second_q[15:8];
 
+    // Stage 1 operands
+    // The selects above depend on the events, so their results are registered
+    // here and the multipliers start from registers in stage 2.
+    reg signed [7:0] pair_even_i;
+    reg signed [7:0] pair_even_q;
+    reg signed [8:0] slope_sum_i;
+    reg signed [8:0] slope_sum_q;
+    reg signed [8:0] slope_difference_i;
+    reg signed [8:0] slope_difference_q;
+    reg [3:0]        within_low_i;
+    reg [3:0]        within_low_q;
+    reg [3:0]        cross_low_i;
+    reg [3:0]        cross_low_q;
+    reg signed [7:0] rotation0_first_i;
+    reg signed [7:0] rotation0_first_q;
+    reg signed [7:0] rotation0_second_i;
+    reg signed [7:0] rotation0_second_q;
+    reg signed [7:0] rotation1_first_i;
+    reg signed [7:0] rotation1_first_q;
+    reg signed [7:0] rotation1_second_i;
+    reg signed [7:0] rotation1_second_q;
+    reg signed [7:0] bin0_i;
+    reg signed [7:0] bin0_q;
+    reg signed [7:0] bin1_i;
+    reg signed [7:0] bin1_q;
+
     // Share the even bin between the two slope products
     // Both products of a pair hold the even bin, so each component is one sum of two
     // products. The low nibbles of the separate products give the carry that keeps
     // their two 1/16 roundings exact.
-    wire signed [8:0] slope_sum_i = within_i + cross_i;
-    wire signed [8:0] slope_sum_q = within_q + cross_q;
-    wire signed [8:0] slope_difference_i = within_i - cross_i;
-    wire signed [8:0] slope_difference_q = within_q - cross_q;
-
-    // Rotation products, three multiplies each
-    wire signed [8:0]  second0_sum = second0_i + second0_q;
-    wire signed [8:0]  first0_sum = first0_i + first0_q;
-    wire signed [8:0]  first0_difference = first0_i - first0_q;
-    wire signed [8:0]  second1_sum = second1_i + second1_q;
-    wire signed [8:0]  first1_sum = first1_i + first1_q;
-    wire signed [8:0]  first1_difference = first1_i - first1_q;
-    wire signed [16:0] rotation0_shared = first0_i * second0_sum;
-    wire signed [16:0] rotation1_shared = first1_i * second1_sum;
-
-    // Low nibble of a product
-    function [3:0] nibble_product;
-        input [3:0] a;
-        input [3:0] b;
-        integer i;
-        integer j;
-        begin
-            nibble_product = 4'd0;
-            for (i = 0; i < 4; i = i + 1) begin
-                for (j = 0; j < 4 - i; j = j + 1) begin
-                    nibble_product = nibble_product + ({3'd0, a[i] & b[j]} << (i + j));
-                end
-            end
-        end
-    endfunction
-
-    // Square of an 8-bit value from its 7-bit magnitude
-    function [15:0] square;
-        input [7:0] value;
-        reg [6:0] magnitude;
-        integer i;
-        integer j;
-        begin
-            magnitude = value[6:0] ^ {7{value[7]}};
-            square = value[7] ? {8'd0, magnitude, 1'b1} : 16'd0;
-            for (i = 0; i < 7; i = i + 1) begin
-                square = square + ({15'd0, magnitude[i]} << (2 * i));
-                for (j = i + 1; j < 7; j = j + 1) begin
-                    square = square + ({15'd0, magnitude[i] & magnitude[j]} << (i + j + 1));
-                end
-            end
-        end
-    endfunction
-
-    // Stage 1 products
-    wire signed [17:0] slope_real_now = even_i * slope_sum_i + even_q * slope_sum_q;
-    wire signed [17:0] slope_imag_now = even_i * slope_difference_q - even_q * slope_difference_i;
-    wire signed [16:0] rotation0_real_now = rotation0_shared - second0_q * first0_difference;
-    wire signed [16:0] rotation0_imag_now = rotation0_shared - second0_i * first0_sum;
-    wire signed [16:0] rotation1_real_now = rotation1_shared - second1_q * first1_difference;
-    wire signed [16:0] rotation1_imag_now = rotation1_shared - second1_i * first1_sum;
-    wire [15:0]        power0_now = square(own_i) + square(own_q);
-    wire [15:0]        power1_now = square(odd_i) + square(odd_q);
-
-    // Keep the products scaled by 1/16, and the nibbles that carry the rounding
-    reg signed [13:0] slope_real;
-    reg signed [13:0] slope_imag;
-    reg [3:0]         within_real_low;
-    reg [3:0]         within_imag_low;
-    reg [3:0]         cross_real_low;
-    reg [3:0]         cross_imag_low;
-    reg signed [12:0] rotation0_real;
-    reg signed [12:0] rotation0_imag;
-    reg signed [12:0] rotation1_real;
-    reg signed [12:0] rotation1_imag;
-    reg [11:0]        power0;
-    reg [11:0]        power1;
-
     always @(posedge clk) begin
-        slope_real <= slope_real_now[17:4];
-        slope_imag <= slope_imag_now[17:4];
-        within_real_low <= nibble_product(within_i[3:0], even_i[3:0]) + nibble_product(within_q[3:0], even_q[3:0]);
-        within_imag_low <= nibble_product(within_q[3:0], even_i[3:0]) - nibble_product(within_i[3:0], even_q[3:0]);
-        cross_real_low <= nibble_product(even_i[3:0], cross_i[3:0]) + nibble_product(even_q[3:0], cross_q[3:0]);
-        cross_imag_low <= nibble_product(even_q[3:0], cross_i[3:0]) - nibble_product(even_i[3:0], cross_q[3:0]);
-        rotation0_real <= rotation0_real_now[16:4];
-        rotation0_imag <= rotation0_imag_now[16:4];
-        rotation1_real <= rotation1_real_now[16:4];
-        rotation1_imag <= rotation1_imag_now[16:4];
-        power0 <= power0_now[15:4];
-        power1 <= power1_now[15:4];
+        pair_even_i <= even_i;
+        pair_even_q <= even_q;
+        slope_sum_i <= within_i + cross_i;
+        slope_sum_q <= within_q + cross_q;
+        slope_difference_i <= within_i - cross_i;
+        slope_difference_q <= within_q - cross_q;
+        within_low_i <= within_i[3:0];
+        within_low_q <= within_q[3:0];
+        cross_low_i <= cross_i[3:0];
+        cross_low_q <= cross_q[3:0];
+    end
+
+    // Rotation operands
+    always @(posedge clk) begin
+        rotation0_first_i <= first0_i;
+        rotation0_first_q <= first0_q;
+        rotation0_second_i <= second0_i;
+        rotation0_second_q <= second0_q;
+        rotation1_first_i <= first1_i;
+        rotation1_first_q <= first1_q;
+        rotation1_second_i <= second1_i;
+        rotation1_second_q <= second1_q;
+    end
+
+    // Power operands
+    always @(posedge clk) begin
+        bin0_i <= est_h_i[15:8];
+        bin0_q <= est_h_q[15:8];
+        bin1_i <= odd_i;
+        bin1_q <= odd_q;
     end
 
     // Stage 1 flags
@@ -290,21 +259,133 @@ module preamble_estimator (
         stage1_parity <= open_parity;
     end
 
-    // Gate the terms of counted bins
-    wire [4:0]         real_low_sum = {1'b0, within_real_low} + {1'b0, cross_real_low};
-    wire [4:0]         imag_low_sum = {1'b0, within_imag_low} + {1'b0, cross_imag_low};
-    wire signed [23:0] slope_real_scaled = {{10{slope_real[13]}}, slope_real} - {23'd0, real_low_sum[4]};
-    wire signed [23:0] slope_imag_scaled = {{10{slope_imag[13]}}, slope_imag} - {23'd0, imag_low_sum[4]};
-    wire signed [23:0] slope_real_term = (stage1_even | stage1_odd) ? slope_real_scaled : 24'sd0;
-    wire signed [23:0] slope_imag_term = (stage1_even | stage1_odd) ? slope_imag_scaled : 24'sd0;
-    wire signed [23:0] rotation0_real_term = stage1_rotation0 ? {{11{rotation0_real[12]}}, rotation0_real} : 24'sd0;
-    wire signed [23:0] rotation0_imag_term = stage1_rotation0 ? {{11{rotation0_imag[12]}}, rotation0_imag} : 24'sd0;
-    wire signed [23:0] rotation1_real_term = stage1_rotation1 ? {{11{rotation1_real[12]}}, rotation1_real} : 24'sd0;
-    wire signed [23:0] rotation1_imag_term = stage1_rotation1 ? {{11{rotation1_imag[12]}}, rotation1_imag} : 24'sd0;
-    wire [23:0]        power0_term = stage1_even ? {12'd0, power0} : 24'd0;
-    wire [23:0]        power1_term = stage1_odd ? {12'd0, power1} : 24'd0;
+    // Low nibble of a product
+    function [3:0] nibble_product;
+        input [3:0] a;
+        input [3:0] b;
+        integer i;
+        integer j;
+        begin
+            nibble_product = 4'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                for (j = 0; j < 4 - i; j = j + 1) begin
+                    nibble_product = nibble_product + ({3'd0, a[i] & b[j]} << (i + j));
+                end
+            end
+        end
+    endfunction
 
-    // Stage 2 sums
+    // Square of an 8-bit value from its 7-bit magnitude
+    function [15:0] square;
+        input [7:0] value;
+        reg [6:0] magnitude;
+        integer i;
+        integer j;
+        begin
+            magnitude = value[6:0] ^ {7{value[7]}};
+            square = value[7] ? {8'd0, magnitude, 1'b1} : 16'd0;
+            for (i = 0; i < 7; i = i + 1) begin
+                square = square + ({15'd0, magnitude[i]} << (2 * i));
+                for (j = i + 1; j < 7; j = j + 1) begin
+                    square = square + ({15'd0, magnitude[i] & magnitude[j]} << (i + j + 1));
+                end
+            end
+        end
+    endfunction
+
+    // Stage 2 products
+    wire signed [17:0] slope_real_now = pair_even_i * slope_sum_i + pair_even_q * slope_sum_q;
+    wire signed [17:0] slope_imag_now = pair_even_i * slope_difference_q - pair_even_q * slope_difference_i;
+    wire signed [16:0] rotation0_real_now = rotation0_second_i * rotation0_first_i + rotation0_second_q * rotation0_first_q;
+    wire signed [16:0] rotation0_imag_now = rotation0_second_q * rotation0_first_i - rotation0_second_i * rotation0_first_q;
+    wire signed [16:0] rotation1_real_now = rotation1_second_i * rotation1_first_i + rotation1_second_q * rotation1_first_q;
+    wire signed [16:0] rotation1_imag_now = rotation1_second_q * rotation1_first_i - rotation1_second_i * rotation1_first_q;
+    wire [15:0]        power0_now = square(bin0_i) + square(bin0_q);
+    wire [15:0]        power1_now = square(bin1_i) + square(bin1_q);
+
+    // Find the rounding carries from the low nibbles
+    wire [3:0] within_real_low = nibble_product(within_low_i, pair_even_i[3:0]) + nibble_product(within_low_q, pair_even_q[3:0]);
+    wire [3:0] within_imag_low = nibble_product(within_low_q, pair_even_i[3:0]) - nibble_product(within_low_i, pair_even_q[3:0]);
+    wire [3:0] cross_real_low = nibble_product(pair_even_i[3:0], cross_low_i) + nibble_product(pair_even_q[3:0], cross_low_q);
+    wire [3:0] cross_imag_low = nibble_product(pair_even_q[3:0], cross_low_i) - nibble_product(pair_even_i[3:0], cross_low_q);
+    wire [4:0] real_low_sum = {1'b0, within_real_low} + {1'b0, cross_real_low};
+    wire [4:0] imag_low_sum = {1'b0, within_imag_low} + {1'b0, cross_imag_low};
+
+    // Keep the products scaled by 1/16, and the carries that correct the rounding
+    reg signed [13:0] slope_real;
+    reg signed [13:0] slope_imag;
+    reg               slope_real_carry;
+    reg               slope_imag_carry;
+    reg signed [12:0] rotation0_real;
+    reg signed [12:0] rotation0_imag;
+    reg signed [12:0] rotation1_real;
+    reg signed [12:0] rotation1_imag;
+    reg [11:0]        power0;
+    reg [11:0]        power1;
+
+    always @(posedge clk) begin
+        slope_real <= slope_real_now[17:4];
+        slope_imag <= slope_imag_now[17:4];
+        slope_real_carry <= real_low_sum[4];
+        slope_imag_carry <= imag_low_sum[4];
+        rotation0_real <= rotation0_real_now[16:4];
+        rotation0_imag <= rotation0_imag_now[16:4];
+        rotation1_real <= rotation1_real_now[16:4];
+        rotation1_imag <= rotation1_imag_now[16:4];
+        power0 <= power0_now[15:4];
+        power1 <= power1_now[15:4];
+    end
+
+    // Stage 2 flags
+    reg       stage2_even;
+    reg       stage2_odd;
+    reg       stage2_rotation0;
+    reg       stage2_rotation1;
+    reg       stage2_restart;
+    reg       stage2_close;
+    reg [3:0] stage2_burst;
+    reg [8:0] stage2_modem;
+    reg       stage2_probe;
+    reg       stage2_parity;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage2_even <= 1'b0;
+            stage2_odd <= 1'b0;
+            stage2_rotation0 <= 1'b0;
+            stage2_rotation1 <= 1'b0;
+            stage2_restart <= 1'b0;
+            stage2_close <= 1'b0;
+        end else begin
+            stage2_even <= stage1_even;
+            stage2_odd <= stage1_odd;
+            stage2_rotation0 <= stage1_rotation0;
+            stage2_rotation1 <= stage1_rotation1;
+            stage2_restart <= stage1_restart;
+            stage2_close <= stage1_close;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage2_burst <= stage1_burst;
+        stage2_modem <= stage1_modem;
+        stage2_probe <= stage1_probe;
+        stage2_parity <= stage1_parity;
+    end
+
+    // Gate the terms of counted bins
+    wire signed [23:0] slope_real_scaled = {{10{slope_real[13]}}, slope_real} - {23'd0, slope_real_carry};
+    wire signed [23:0] slope_imag_scaled = {{10{slope_imag[13]}}, slope_imag} - {23'd0, slope_imag_carry};
+    wire signed [23:0] slope_real_term = (stage2_even | stage2_odd) ? slope_real_scaled : 24'sd0;
+    wire signed [23:0] slope_imag_term = (stage2_even | stage2_odd) ? slope_imag_scaled : 24'sd0;
+    wire signed [23:0] rotation0_real_term = stage2_rotation0 ? {{11{rotation0_real[12]}}, rotation0_real} : 24'sd0;
+    wire signed [23:0] rotation0_imag_term = stage2_rotation0 ? {{11{rotation0_imag[12]}}, rotation0_imag} : 24'sd0;
+    wire signed [23:0] rotation1_real_term = stage2_rotation1 ? {{11{rotation1_real[12]}}, rotation1_real} : 24'sd0;
+    wire signed [23:0] rotation1_imag_term = stage2_rotation1 ? {{11{rotation1_imag[12]}}, rotation1_imag} : 24'sd0;
+    wire [23:0]        power0_term = stage2_even ? {12'd0, power0} : 24'd0;
+    wire [23:0]        power1_term = stage2_odd ? {12'd0, power1} : 24'd0;
+
+    // Stage 3 sums
     reg signed [23:0] slope_i;
     reg signed [23:0] slope_q;
     reg signed [23:0] rotation_i;
@@ -312,12 +393,12 @@ module preamble_estimator (
     reg [23:0]        power;
     reg [11:0]        count;
 
-    wire signed [23:0] slope_i_base = stage1_restart ? 24'sd0 : slope_i;
-    wire signed [23:0] slope_q_base = stage1_restart ? 24'sd0 : slope_q;
-    wire signed [23:0] rotation_i_base = stage1_restart ? 24'sd0 : rotation_i;
-    wire signed [23:0] rotation_q_base = stage1_restart ? 24'sd0 : rotation_q;
-    wire [23:0]        power_base = stage1_restart ? 24'd0 : power;
-    wire [11:0]        count_base = stage1_restart ? 12'd0 : count;
+    wire signed [23:0] slope_i_base = stage2_restart ? 24'sd0 : slope_i;
+    wire signed [23:0] slope_q_base = stage2_restart ? 24'sd0 : slope_q;
+    wire signed [23:0] rotation_i_base = stage2_restart ? 24'sd0 : rotation_i;
+    wire signed [23:0] rotation_q_base = stage2_restart ? 24'sd0 : rotation_q;
+    wire [23:0]        power_base = stage2_restart ? 24'd0 : power;
+    wire [11:0]        count_base = stage2_restart ? 12'd0 : count;
 
     always @(posedge clk) begin
         slope_i <= slope_i_base + slope_real_term;
@@ -325,7 +406,7 @@ module preamble_estimator (
         rotation_i <= rotation_i_base + rotation0_real_term + rotation1_real_term;
         rotation_q <= rotation_q_base + rotation0_imag_term + rotation1_imag_term;
         power <= power_base + power0_term + power1_term;
-        count <= count_base + {11'd0, stage1_even} + {11'd0, stage1_odd};
+        count <= count_base + {11'd0, stage2_even} + {11'd0, stage2_odd};
     end
 
     // Hold the closed burst
@@ -348,7 +429,7 @@ module preamble_estimator (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             closing_valid <= 1'b0;
-        end else if (stage1_close) begin
+        end else if (stage2_close) begin
             closing_valid <= 1'b1;
         end else if (record_move) begin
             closing_valid <= 1'b0;
@@ -356,17 +437,17 @@ module preamble_estimator (
     end
 
     always @(posedge clk) begin
-        if (stage1_close) begin
+        if (stage2_close) begin
             closing_slope_i <= slope_i;
             closing_slope_q <= slope_q;
             closing_rotation_i <= rotation_i;
             closing_rotation_q <= rotation_q;
             closing_power <= power;
             closing_count <= count;
-            closing_burst <= stage1_burst;
-            closing_modem <= stage1_modem;
-            closing_probe <= stage1_probe;
-            closing_parity <= stage1_parity;
+            closing_burst <= stage2_burst;
+            closing_modem <= stage2_modem;
+            closing_probe <= stage2_probe;
+            closing_parity <= stage2_parity;
         end
     end
 
