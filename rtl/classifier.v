@@ -153,7 +153,12 @@ module classifier (
     wire [7:0] symbol_next = symbol + 8'd1;
     wire       frame_continues = current_valid && (symbol_next != current_frames);
     wire       take_ready = head_start && window_current && !late && !early && preload_done;
-    wire       decide_drop = head_start && window_current && late;
+
+    // Drop a late map at once
+    // Drop it between symbols too, because the stamp only grows and the next symbol start would
+    // find it late anyway. The next map's descriptors then load before that symbol starts.
+    wire       decide_drop = window_current && late;
+
     wire       hold_start = head_start && (window_settling || (window_current && late) ||
                                            (window_current && !early && !preload_done));
 
