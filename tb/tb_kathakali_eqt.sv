@@ -2158,7 +2158,7 @@ module tb_kathakali_eqt;
     timestamp_lock();
     timestamp_check("after lock");
 
-    // Four pending maps: one already late, three far ahead
+    // Four maps: one already late, three far ahead
     begin_stage("map store");
     count = ts_count;
     for (int m = 0; m < 4; m++) begin
@@ -2170,8 +2170,11 @@ module tb_kathakali_eqt;
       stored_lengths[m] = map_length;
       load_map_now();
     end
-    expect_reg(REG_STATUS, 32'h3800, 32'h2000, "STATUS pending maps after four maps");
-    for (int m = 0; m < 4; m++)
+
+    // The late map is discarded at once, with no symbol, and frees its slot
+    wait_core(20);
+    expect_reg(REG_STATUS, 32'h3802, 32'h1802, "STATUS.MAP_LATE and three pending maps");
+    for (int m = 1; m < 4; m++)
       map_readback(m, 1, slot);
 
     // Writes to memory windows are refused
@@ -2180,13 +2183,16 @@ module tb_kathakali_eqt;
       if (resp !== 1'b1)
         error($sformatf("write to memory %h got OKAY", windows[n]));
     end
-    for (int m = 0; m < 4; m++)
+    for (int m = 1; m < 4; m++)
       map_readback(m, 1, slot);
 
-    // A fifth map waits for a slot
+    // A fifth map takes the freed slot, and a sixth waits for one
     fb_count = 1;
     burst_set(0, 50, 60, 99, 5, 1, 0);
     build_map(1, 1, start_for(count + 200000));
+    load_map_now();
+    expect_reg(REG_STATUS, 32'h3800, 32'h2000, "STATUS pending maps with every slot full");
+    build_map(1, 1, start_for(count + 300000));
     begin
       int earlier;
       earlier = map_words_sent;
@@ -2195,8 +2201,9 @@ module tb_kathakali_eqt;
       if (map_words_sent != earlier)
         error($sformatf("map words taken with every slot full (%0d)", map_words_sent - earlier));
     end
+    map_flush();
 
-    // A symbol with no current map: dropped, counted, and the late map discarded
+    // A symbol with no current map: dropped and counted
     begin_stage("late map");
     bins_clear();
     bins_range(0, 63);
@@ -2204,8 +2211,6 @@ module tb_kathakali_eqt;
     wait_core(400);
     expect_reg(REG_DROP_COUNT, 32'hFFFF, 64, "DROP_COUNT after 64 bins with no map");
     expect_reg(REG_STATUS, 32'h3802, 32'h2002, "STATUS.MAP_LATE and four pending maps");
-    if (map_queue.size() != 0)
-      error("fifth map not taken after the late map freed its slot");
     reg_write(REG_DROP_COUNT, 32'h1234);
     expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "DROP_COUNT after a write");
     reg_write(REG_STATUS, 32'h0);
@@ -2398,9 +2403,9 @@ module tb_kathakali_eqt;
       modem_read(200);
       new_entry = {modem_high, modem_low};
       // Frames 3, 4 and 6 lose their reports and leave the modem table alone
-      if (f > 1 && f - 1 != 3 && f - 1 != 4 && new_entry === old_entry)
+      if (f > 1 && f - 1 != 3 && f - 1 != 4 && f - 1 != 6 && new_entry === old_entry)
         error($sformatf("modem 200 not updated by frame %0d", f - 1));
-      if ((f - 1 == 3 || f - 1 == 4) && new_entry !== old_entry)
+      if ((f - 1 == 3 || f - 1 == 4 || f - 1 == 6) && new_entry !== old_entry)
         error($sformatf("modem 200 updated by frame %0d, whose reports were lost", f - 1));
 
       // Every read of the entry gives one whole update, before or after
