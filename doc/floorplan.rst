@@ -28,11 +28,11 @@ north and south. It holds the pins and the ends of the supply straps.
    ==========================  ==================
    quantity                    value
    ==========================  ==================
-   standard-cell area          590,201 um2
+   standard-cell area          596,128 um2
    macro area                  2,279,368 um2
-   core                        5691.12 x 1120.64 um
-   die                         5711.36 x 1142.40 um
-   utilization                 44.99%
+   core                        5697.10 x 1120.64 um
+   die                         5717.34 x 1142.40 um
+   utilization                 45.04%
    ==========================  ==================
 
 The outline is computed afresh at every run until RTL freeze. To freeze it,

@@ -1,0 +1,120 @@
+# Kathakali-EQT build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+.EXPORT_ALL_VARIABLES:
+
+include flow/settings.mk
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set)
+endif
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT is not set)
+endif
+
+# Images are drawn without a display.
+OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := yosys
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+REPORTS := $(BUILD_DIR)/reports
+
+# Content hashes
+# A stage runs again only when the text of its inputs, its settings or an
+# earlier stage's hash changes; file dates play no part.
+hash = $(shell { cat $(1) 2>/dev/null; echo '$(foreach name,$(2),$(name)=$($(name)))'; } | sha256sum | cut -c1-16)
+stage_vars = $(sort $(filter $(1)_%,$(.VARIABLES)))
+
+SRAM_SOURCES := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef $(wildcard $(SRAM_DIR)/lib/$(macro)_TT_*.lib))
+SDC_SOURCES := $(sort $(wildcard constraints/*) $(filter-out $(BUILD_DIR)/%,$(FLOW_SDC)))
+KIT_VARS := DESIGN THREADS TECH_LEF CELL_LEF SLOW_LIB SRAM_MACROS DONT_USE
+
+VIEWS_HASH := $(call hash,flow/macro_views.tcl $(SRAM_SOURCES),SRAM_MACROS)
+SDC_HASH := $(call hash,$(SDC_SOURCES) Makefile,FLOW_SDC)
+SYNTH_HASH := $(call hash,$(SYNTH_RTL) flow/synth.tcl $(SYNTH_ABC_SCRIPT),$(KIT_VARS) $(call stage_vars,SYNTH) $(VIEWS_HASH))
+FLOORPLAN_HASH := $(call hash,flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(call stage_vars,FLOOR) SYNTH_TIE $(SYNTH_HASH))
+PDN_HASH := $(call hash,flow/pdn.tcl,$(call stage_vars,PDN) $(FLOORPLAN_HASH))
+SCAN_HASH := $(call hash,flow/scan_swap.tcl,$(PDN_HASH))
+GLOBAL_HASH := $(call hash,flow/global_place.tcl flow/scan_stitch.tcl,$(call stage_vars,SCAN) $(call stage_vars,PLACE) $(SCAN_HASH) $(SDC_HASH))
+PLACE_HASH := $(call hash,flow/detail_place.tcl flow/timing_report.tcl,$(GLOBAL_HASH))
+
+# Forget a stage whose output is gone
+forget = $(if $(wildcard $(2)),,$(shell rm -f $(STAMPS)/$(1)-*))
+$(call forget,views,$(VIEW_DIR)/$(lastword $(SRAM_MACROS)).lef)
+$(call forget,synth,$(BUILD_DIR)/synth.v)
+$(call forget,floorplan,$(BUILD_DIR)/floorplan.odb)
+$(call forget,pdn,$(BUILD_DIR)/pdn.odb)
+$(call forget,scan,$(BUILD_DIR)/scan.odb)
+$(call forget,global,$(BUILD_DIR)/global_place.odb)
+$(call forget,place,$(BUILD_DIR)/place.odb)
+
+# Run one step with its log and run time
+define run
+	@mkdir -p $(LOGS) $(REPORTS) $(STAMPS)
+	@rm -f $(STAMPS)/$(1)-*
+	@echo "flow: $(1) starts"
+	/usr/bin/time -f '$(1) %e s %M kB' -o $(LOGS)/$(1).time $(2) 2>&1 | tee $(LOGS)/$(1).log; test $${PIPESTATUS[0]} -eq 0
+	@cat $(LOGS)/$(1).time
+	@touch $(STAMPS)/$(1)-$(3)
+endef
+
+.PHONY: views synth floorplan pdn scan global_place place check_floorplan tcl clean
+
+views: $(STAMPS)/views-$(VIEWS_HASH)
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+pdn: $(STAMPS)/pdn-$(PDN_HASH)
+scan: $(STAMPS)/scan-$(SCAN_HASH)
+global_place: $(STAMPS)/global-$(GLOBAL_HASH)
+place: $(STAMPS)/place-$(PLACE_HASH)
+
+$(STAMPS)/views-$(VIEWS_HASH):
+	$(call run,views,tclsh flow/macro_views.tcl,$(VIEWS_HASH))
+
+$(STAMPS)/synth-$(SYNTH_HASH): | $(STAMPS)/views-$(VIEWS_HASH)
+	@test -n "$(SYNTH_RTL)" || { echo "synth: no RTL found"; exit 1; }
+	$(call run,synth,$(YOSYS) -c flow/synth.tcl,$(SYNTH_HASH))
+
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl,$(FLOORPLAN_HASH))
+
+$(STAMPS)/pdn-$(PDN_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl,$(PDN_HASH))
+
+$(STAMPS)/scan-$(SCAN_HASH): | $(STAMPS)/pdn-$(PDN_HASH)
+	$(call run,scan,$(OPENROAD) flow/scan_swap.tcl,$(SCAN_HASH))
+
+$(STAMPS)/global-$(GLOBAL_HASH): | $(STAMPS)/scan-$(SCAN_HASH) $(STAMPS)/sdc-$(SDC_HASH)
+	$(call run,global,$(OPENROAD) flow/global_place.tcl,$(GLOBAL_HASH))
+
+$(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global-$(GLOBAL_HASH)
+	$(call run,place,$(OPENROAD) flow/detail_place.tcl,$(PLACE_HASH))
+
+# Scratch constraints
+# Clocks at the locked periods, used only until the constraint files exist.
+$(STAMPS)/sdc-$(SDC_HASH):
+	@mkdir -p $(STAMPS)
+	@rm -f $(STAMPS)/sdc-*
+	@{ echo "create_clock -name clk_core -period 12.20703125 [get_ports clk_core]"; \
+	  echo "create_clock -name clk_smp -period 9.765625 [get_ports clk_smp]"; \
+	  echo "create_clock -name clk_fab -period 24.4140625 [get_ports clk_fab]"; \
+	  echo "create_clock -name clk_ts -period 97.65625 [get_ports clk_ts]"; \
+	  echo "set_clock_groups -asynchronous -group {clk_core clk_fab} -group clk_smp -group clk_ts"; \
+	  echo "set_clock_uncertainty -setup 0.3662109375 [get_clocks clk_core]"; \
+	  echo "set_clock_uncertainty -setup 0.29296875 [get_clocks clk_smp]"; \
+	  echo "set_clock_uncertainty -setup 0.732421875 [get_clocks clk_fab]"; \
+	  echo "set_clock_uncertainty -setup 2.9296875 [get_clocks clk_ts]"; \
+	  echo "set_clock_uncertainty -hold 0.05 [all_clocks]"; \
+	} > $(BUILD_DIR)/scratch.sdc
+	@touch $@
+
+check_floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Run any OpenROAD script with the flow settings (make tcl SCRIPT=file.tcl)
+tcl:
+	$(OPENROAD) $(SCRIPT)
+
+clean:
+	rm -rf $(BUILD_DIR)

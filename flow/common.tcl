@@ -1,0 +1,83 @@
+# Shared flow procedures
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Read technology, cells and macro views
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach macro $::env(SRAM_MACROS) {
+    read_lef $::env(VIEW_DIR)/$macro.lef
+  }
+  read_liberty $::env(SLOW_LIB)
+  foreach macro $::env(SRAM_MACROS) {
+    read_liberty $::env(VIEW_DIR)/$macro.lib
+  }
+}
+
+# Open a stage database with its views
+proc open_stage {stage} {
+  read_views
+  read_db $::build/$stage.odb
+  puts "flow: opened $stage.odb"
+}
+
+# Set derates, constraints and wire parasitics
+proc read_timing {} {
+  # Apply on-chip variation
+  # The SRAMs have a typical view only, so their cells get the wider derate.
+  # The SDC, read next, may set its own.
+  set ocv $::env(PLACE_OCV)
+  set_timing_derate -early [expr {1.0 - $ocv}]
+  set_timing_derate -late [expr {1.0 + $ocv}]
+  set macro_ocv $::env(PLACE_MACRO_OCV)
+  foreach macro $::env(SRAM_MACROS) {
+    set cells [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -early [expr {1.0 - $macro_ocv}] $cells
+    set_timing_derate -cell_delay -late [expr {1.0 + $macro_ocv}] $cells
+  }
+
+  read_sdc $::env(FLOW_SDC)
+  puts "flow: constraints from $::env(FLOW_SDC)"
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Keep cells off the kit's unwanted masters
+proc set_cell_rules {} {
+  foreach pattern $::env(DONT_USE) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] > 0} {
+      set_dont_use $cells
+    }
+  }
+}
+
+# Save a stage database
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  puts "flow: wrote $stage.odb"
+}
+
+# Macro instances of the design
+proc block_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Micrometres of a database distance
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Database units of a distance in micrometres
+proc units {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
