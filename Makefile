@@ -59,7 +59,7 @@ define run
 	@touch $(STAMPS)/$(1)-$(3)
 endef
 
-.PHONY: views synth floorplan pdn scan global_place place check_floorplan tcl clean
+.PHONY: views synth floorplan pdn scan global_place place check_floorplan check_global ci tcl clean
 
 views: $(STAMPS)/views-$(VIEWS_HASH)
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
@@ -111,6 +111,28 @@ $(STAMPS)/sdc-$(SDC_HASH):
 
 check_floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+check_global:
+	$(OPENROAD) scripts/check_global.tcl
+
+# Continuous integration
+# The model, the bench checks, the flow through detailed placement, the early
+# sign-off run on the placed database and the floorplan and scan targets. The
+# flow goes one stage past global placement, because macro halos hold only
+# once cells are legalized.
+ci:
+	@echo "ci: model self-checks"
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	@echo "ci: sign-off of sources and bench"
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff_sources
+	@echo "ci: flow through placement"
+	$(MAKE) place
+	$(MAKE) check_global
+	@echo "ci: early sign-off on the placed database"
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out $(BUILD_DIR)/signoff_early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check_floorplan
 
 # Run any OpenROAD script with the flow settings (make tcl SCRIPT=file.tcl)
 tcl:
