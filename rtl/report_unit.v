@@ -144,13 +144,21 @@ module report_unit (
             end
 
             // Place the new frame's reports
+            // Each parity's fields take fixed part-selects. Yosys writes a
+            // variable-base part-select back as a select at a negative
+            // offset, which Verilator reads as out of range.
             if (event_frame_start) begin
                 frame_parity <= parity_new;
                 frame_active[parity_new] <= 1'b1;
                 frame_lost[parity_new] <= place_lost;
                 frame_half[parity_new] <= place_half;
-                frame_bursts[5*parity_new +: 5] <= event_frame_bursts;
-                frame_base[7*parity_new +: 7] <= place_base;
+                if (parity_new) begin
+                    frame_bursts[9:5] <= event_frame_bursts;
+                    frame_base[13:7] <= place_base;
+                end else begin
+                    frame_bursts[4:0] <= event_frame_bursts;
+                    frame_base[6:0] <= place_base;
+                end
                 if (~fill_fits & fill_owned) begin
                     half_closed[fill_half] <= 1'b1;
                 end
@@ -178,9 +186,13 @@ module report_unit (
     wire record_kept = frame_active[record_parity] & ~frame_lost[record_parity] & ({1'b0, record_burst} < record_bursts);
 
     always @(posedge clk) begin
-        if (event_frame_start) begin
-            burst_frozen[16*parity_new +: 16] <= 16'd0;
-            burst_seen[16*parity_new +: 16] <= 16'd0;
+        if (event_frame_start & parity_new) begin
+            burst_frozen[31:16] <= 16'd0;
+            burst_seen[31:16] <= 16'd0;
+        end
+        if (event_frame_start & ~parity_new) begin
+            burst_frozen[15:0] <= 16'd0;
+            burst_seen[15:0] <= 16'd0;
         end
         if (event_frozen) begin
             burst_frozen[frozen_flag] <= 1'b1;
