@@ -1,0 +1,43 @@
+Mutants failed on the RTL as Yosys reads it
+===========================================
+
+The first ``signoff run --only lock,design,bench,coverage,mutants`` on the tree of 7d98257 passed
+the bench (17 of 17 items) and coverage (99.9% of lines, 98.9% of branches), but the mutants check
+could not start::
+
+   error run: with no mutant on, run test=workload of tb_kathakali_eqt does not pass on the RTL
+   as Yosys reads it: BENCH FAIL stimulus: report 0 (half 0, 0): got 8a000180 3fe940db,
+   expected ff830228 00270000
+
+Lane words and register checks passed there; every report word was wrong. Traces of the report
+unit in both builds showed the first difference in ``frame_bursts`` after a frame start of parity
+1. The report unit saved each frame's burst count, base slot and flags with part-selects whose
+base depends on the frame parity (``frame_bursts[5*parity_new +: 5]``). Yosys writes such a
+select back as a select at a negative offset, which Verilator computes wrongly, so those frames
+lost their count and their reports were never finished.
+
+Commit 78efaff writes each parity's fields with fixed part-selects. All eleven runs then pass on
+both the RTL and the Yosys-read RTL with signoff's models, and the mutants check runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - 30 over all modules
+     - 25 (83.3%)
+     - 85%
+   * - 20 in control logic
+     - 19 (95%)
+     - 70%
+
+The survivors, each listed as open until a better test catches it:
+
+- ``timestamp.v:23``, a constant bit of ``settle_next``
+- ``plog.v:19``, exponent bit 1 stuck at 1 in the estimator's power logarithm
+- ``kathakali_eqt.v:91``, ``scan_in[1]`` stuck at 1 (visible only with test_mode high, where the
+  stitched netlist shows the chain instead)
+- ``slicer.v:13``, bit 9 of the kept offset stuck at 0, which no legal b (at most 12) reaches
+- ``report_unit.v:382``, the frame-end wait shortened from 11 to 9 cycles
+- control: ``classifier.v:244``, ``window_current`` stuck at 0 in the urgent descriptor preload
