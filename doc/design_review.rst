@@ -58,7 +58,8 @@ are recorded in ``runs/``.
        meet.
      - serious
      - A read register per macro beside it, one 32-bit read bus, channels sized from a track count.
-     - flow floorplan check, sign-off electrical check, global-route congestion (open)
+     - floorplan check (read registers in the edge channels); sign-off electrical check and
+       global-route congestion (open)
    * - R7
      - In shift, registers on the small clk_smp and clk_ts trees arrive 1.5 to 2 ns before the mean,
        outside the port-skew window of 1.2 ns.
@@ -105,12 +106,13 @@ are recorded in ``runs/``.
      - Stages too deep for the slow corner (an 8 by 8 complex product and add needs 10.1 ns).
      - medium
      - Three-stage complex multiply and two-stage LMS product, output latency 9.
-     - placed slow-corner timing (open)
+     - placed slow-corner timing: met on every clock after the estimator fix (``runs/02``,
+       ``runs/04``); sign-off slack (open)
    * - R15
      - The band between two full macro rows is too small for a lane with its coefficient unit.
      - medium
      - No macro row stands over the centre, so the lanes extend north.
-     - placement density map and floorplan check (open)
+     - floorplan check and the placed picture (``runs/04``); congestion map (open)
    * - R16
      - The SRAMs' 0.04 ns address and mask slew limit is met by no cell.
      - medium
@@ -138,7 +140,7 @@ are recorded in ``runs/``.
      - low
      - The estimate is about 41,800 cells before scan and repair; the first synthesis sets the
        planned size.
-     - first synthesis record in runs/ (open)
+     - first synthesis record (``runs/01``)
    * - R21
      - clk_core must reach about 2.8 mm each way from the south centre, 2.6 to 3.6 ns at ss
        against 3.5 ns.
@@ -171,7 +173,7 @@ Second review
      - A map becomes current at the symbol whose stamp lies within SYMBOL_HALF of its start, on
        either side. A map that misses that symbol is discarded as late. The header carries the
        frame length K, after which the map ends.
-     - bench mapcases (early and late stamps, late map, frame expiry)
+     - bench mapcases (early and late stamps, late map dropped between symbols, frame expiry)
    * - S2
      - A context-reuse check rejected the next frame's map whenever the current frame used all 16
        bursts, and a processor numbering bursts from 0 in every map lost every second frame.
