@@ -33,6 +33,7 @@ class BurstPlan:
     first: int
     last: int
     probe: int = 0
+    scale: float = 1.0
 
 
 @dataclass
@@ -42,6 +43,7 @@ class FramePlan:
     bursts: list
     symbols: list = None
     late: bool = False
+    channel_seed: int = None
 
     def descriptors(self):
         return [model.Descriptor(b.modem, b.bits, b.preamble, b.probe) for b in self.bursts]
@@ -86,6 +88,7 @@ class Channel:
                      for _ in range(2)]
         self.delay = rng.uniform(-3.0, 3.0)
         self.rotation = rng.uniform(-0.002, 0.002)
+        self.scale = 1.0
 
         # Give each burst about the SNR its constellation needs
         self.snr = 6.02 * ((bits + 1) // 2 + 2.5) + rng.uniform(0.0, 4.0)
@@ -116,7 +119,7 @@ def transmitted(rng, role, k, bits, config):
 
 
 def received(rng, channel, x, k, slot):
-    h = channel.response(k, slot) * AMPLITUDE
+    h = channel.response(k, slot) * AMPLITUDE * channel.scale
     sigma = abs(h) * 10 ** (-channel.snr / 20) / math.sqrt(2)
     y = h * x + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
     return (model.sat(round(y.real), 16), model.sat(round(y.imag), 16))
@@ -211,8 +214,10 @@ def build(plan):
     # Draw a channel for every burst, and one for unassigned bins
     channels = {}
     for number, frame in enumerate(frames):
+        source = rng if frame.channel_seed is None else random.Random(frame.channel_seed)
         for burst, plan_burst in enumerate(frame.bursts):
-            channels[(number, burst)] = Channel(rng, plan_burst.bits)
+            channels[(number, burst)] = Channel(source, plan_burst.bits)
+            channels[(number, burst)].scale = plan_burst.scale
     filler = Channel(rng)
 
     # Build the MAP stream
@@ -482,6 +487,15 @@ def smallsym():
     f2 = FramePlan(6, 3, [BurstPlan(130, 3, 1, 12, 14), BurstPlan(404, 10, 2, 15, 17)])
     f3 = FramePlan(9, 2, [BurstPlan(77, 5, 1, 16, 16)])
     f4 = FramePlan(12, 4, [BurstPlan(510, 6, 1, 0, 3), BurstPlan(200, 11, 2, 4, 8)])
+
+    # Step the burst power down to nothing, so that the power sums take small and large exponents
+    # Burst 0 runs last, and the next symbol follows its last bin at once. The frame draws its
+    # channels from a seed of its own, which leaves the earlier symbols as they were.
+    f5 = FramePlan(16, 1, channel_seed=5, bursts=[
+        BurstPlan(321, 8, 1, 16, 24), BurstPlan(11, 3, 1, 0, 1, scale=0.004),
+        BurstPlan(12, 4, 1, 2, 3, scale=0.12), BurstPlan(13, 5, 1, 4, 5, scale=0.2),
+        BurstPlan(14, 6, 1, 6, 8, scale=0.15), BurstPlan(15, 7, 1, 9, 11, scale=0.3),
+        BurstPlan(16, 2, 1, 12, 15, scale=0.6)])
     s0 = [(9, 40), (45, 87)]
     s1 = [(16, 53), (58, 98)]
     s2 = [(98, 140)]
@@ -498,8 +512,9 @@ def smallsym():
         SymbolPlan(6, s2), SymbolPlan(7, s2), SymbolPlan(8, s2),
         SymbolPlan(9, s3), SymbolPlan(10, s3, gaps={133: 1}),
         SymbolPlan(12, s4), SymbolPlan(13, s4), SymbolPlan(14, s4), SymbolPlan(15, s4),
-        SymbolPlan(16, [(5, 5)])]
-    stream = [("frame", f) for f in (f0, f1, f2, f3, f4)]
+        SymbolPlan(16, [(0, 199)]),
+        SymbolPlan(17, [(5, 5)], shift=-(PERIOD - 200))]
+    stream = [("frame", f) for f in (f0, f1, f2, f3, f4, f5)]
     return CasePlan("smallsym", 4, writes(control=0x0502, latency=2000, mask=0x2D3), symbols, stream)
 
 

@@ -41,3 +41,32 @@ The survivors, each listed as open until a better test catches it:
 - ``slicer.v:13``, bit 9 of the kept offset stuck at 0, which no legal b (at most 12) reaches
 - ``report_unit.v:382``, the frame-end wait shortened from 11 to 9 cycles
 - control: ``classifier.v:244``, ``window_current`` stuck at 0 in the urgent descriptor preload
+
+Better tests then caught three more: a timestamp read back to back across a ts_sync restart
+(the count must not show before the sixth edge), a map whose check word arrives about ten cycles
+before its symbol with two more maps behind it (the urgent descriptor preload), and a smallsym
+frame whose burst powers step down to give log exponents from 0 to 12. On the tree of the next
+commit the check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - 30 over all modules
+     - 27 (90%)
+     - 85%
+   * - 20 in control logic
+     - 20 (100%)
+     - 70%
+
+Three survivors remain, with the reason for each:
+
+- ``kathakali_eqt.v:91``, ``scan_in[1]`` stuck at 1: scan_out follows scan_in only with test_mode
+  high, where the stitched netlist shows the chain instead, so a bench test of it would fail
+  gate-level simulation. The scan shift simulation of the next milestone covers the chains.
+- ``slicer.v:13``: the bit is used only for b of 13 or more, which the loader rejects.
+- ``report_unit.v:382``: the frame-end wait becomes 6 cycles instead of 12, and everything the
+  report reads first has arrived by then. The wait is longer than it needs to be; no legal input
+  shows the difference at the ports.

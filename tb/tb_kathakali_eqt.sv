@@ -2000,6 +2000,48 @@ module tb_kathakali_eqt;
                          first_one - 16));
   endtask
 
+  // Restart the timestamp and read TIMESTAMP back to back until the new count shows
+  task automatic timestamp_restart();
+    logic [31:0] held;
+    logic [31:0] stamp;
+    logic [31:0] previous;
+    bit          restarted;
+    begin_stage("timestamp restart");
+    while (ts_count < 40)
+      @(posedge clk_ts);
+    ahb_read(REG_TIMESTAMP, held);
+    pulse_ts_sync();
+
+    // Cover the six clk_ts edges after the restart and the crossing behind them
+    restarted = 0;
+    previous = 0;
+    for (int batch = 0; batch < 2 && !restarted; batch++) begin
+      for (int n = 0; n < XFER_MAX; n++)
+        xfer_set(n, REG_TIMESTAMP, 0, 0);
+      ahb_run(XFER_MAX);
+      for (int n = 0; n < XFER_MAX; n++) begin
+        stamp = xfer_rdata[n];
+        if (xfer_resp[n] !== 1'b0)
+          error("TIMESTAMP read got ERROR");
+        else if (!restarted && stamp >= held)
+          continue;
+        else if (!restarted && stamp < 6)
+          error($sformatf("TIMESTAMP reads %0d after ts_sync, but the count may show only from six clk_ts edges on",
+                          stamp));
+        else if (restarted && stamp < previous)
+          error($sformatf("TIMESTAMP steps back from %0d to %0d after ts_sync", previous, stamp));
+        if (!restarted)
+          progress($sformatf("TIMESTAMP restarts at %0d, read %0d after ts_sync", stamp, batch * XFER_MAX + n + 1));
+        restarted = 1;
+        previous = stamp;
+      end
+    end
+    if (!restarted)
+      error($sformatf("TIMESTAMP still at %0d or above %0d reads after ts_sync", held, 2 * XFER_MAX));
+    timestamp_lock();
+    timestamp_check("after the restart");
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [31:0] status;
@@ -2157,6 +2199,7 @@ module tb_kathakali_eqt;
     pulse_ts_sync();
     timestamp_lock();
     timestamp_check("after lock");
+    timestamp_restart();
 
     // Four maps: one already late, three far ahead
     begin_stage("map store");
@@ -2614,6 +2657,68 @@ module tb_kathakali_eqt;
     lanes_drain(4000);
   endtask
 
+  // A map completes just before its symbol while more maps stream behind it, so that its
+  // descriptors must be loaded ahead of the loader's writes
+  int  check_target;
+  real check_taken;
+
+  task automatic map_activation_race();
+    int unsigned count;
+    logic [31:0] status;
+    begin_stage("map activation against a streaming map");
+    count = ts_count + 40;
+    bins_clear();
+    bins_range(0, 599);
+    fb_count = 16;
+    for (int b = 0; b < 16; b++)
+      burst_set(b, 4 * b, b == 15 ? 74 : 4 * b + 3, 200 + b, 1 + b % 12, 1, 0);
+    build_map(16, 1, start_for(count));
+    expect_bins(16, 0, 0);
+
+    // Start the stream so that the check word arrives about ten cycles before the first bin
+    while (ts_count < count - 9)
+      @(posedge clk_ts);
+    check_target = map_words_sent + map_length;
+    check_taken = 0.0;
+    fork
+      begin
+        while (map_words_sent < check_target)
+          @(posedge clk_core);
+        check_taken = $realtime;
+      end
+    join_none
+    push_map();
+    fb_count = 1;
+    burst_set(0, 0, 7, 220, 4, 1, 0);
+    build_map(1, 1, start_for(count + 100));
+    push_map();
+    burst_set(0, 0, 7, 221, 5, 1, 0);
+    build_map(1, 1, start_for(count + 200));
+    push_map();
+    symbol_at(count);
+    lanes_drain(4000);
+    expect_reg(REG_OVERFLOW_COUNT, 32'hFFFF, 0, "OVERFLOW_COUNT after the map activation");
+
+    // Check that the race took place
+    progress($sformatf("check word taken %0.1f ns before the first bin, last map word %0.1f ns after it",
+                       bin_time[0] - check_taken, map_last_transfer - bin_time[0]));
+    if (check_taken == 0.0 || check_taken > bin_time[0] || map_last_transfer < bin_time[0] + 20.0 * core_period)
+      error("the map did not complete just before its symbol with more maps streaming");
+
+    // The maps behind it work at their symbols
+    for (int m = 1; m <= 2; m++) begin
+      bins_clear();
+      bins_range(0, 63);
+      burst_set(0, 0, 7, 219 + m, 3 + m, 1, 0);
+      expect_bins(1, 0, 0);
+      symbol_at(count + 100 * m);
+      lanes_drain(4000);
+    end
+    ahb_read(REG_STATUS, status);
+    if (status[1])
+      error("STATUS.MAP_LATE set by the maps behind the race");
+  endtask
+
   task automatic test_collide();
     watchdog_us = 3000.0;
     fork
@@ -2624,6 +2729,7 @@ module tb_kathakali_eqt;
     report_ownership();
     freeze_clear_sweep();
     map_write_against_lookups();
+    map_activation_race();
   endtask
 
   // ---------------------------------------------------------------------------------------------
