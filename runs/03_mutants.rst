@@ -45,8 +45,8 @@ The survivors, each listed as open until a better test catches it:
 Better tests then caught three more: a timestamp read back to back across a ts_sync restart
 (the count must not show before the sixth edge), a map whose check word arrives about ten cycles
 before its symbol with two more maps behind it (the urgent descriptor preload), and a smallsym
-frame whose burst powers step down to give log exponents from 0 to 12. On the tree of the next
-commit the check passes:
+frame whose burst powers step down to give log exponents from 0 to 12. On the tree of a264f77 the check
+passes:
 
 .. list-table::
    :header-rows: 1
