@@ -11,28 +11,29 @@ SRAM macros and eight scan chains.
 
 **Status: not signed off.** The design is placed at full size on its floorplan. Clock trees,
 routing and the whole sign-off run are the next milestone. The figures below come from
-commit FIGURES_COMMIT.
+commit 8e395c0 (the placed run, `runs/04_placed_8e395c0.rst`) and, for the bench,
+coverage and mutants, commit a264f77.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_core setup, slow corner, placed (ideal clocks) | WNS >= -0.61 ns at this milestone, 0 at sign-off | RUN1_CORE | run 04 |
-| clk_smp setup, slow corner, placed | WNS >= -0.49 ns, then 0 | RUN1_SMP | run 04 |
-| clk_fab and clk_ts setup, slow corner, placed | WNS >= 0 | RUN1_FAB, RUN1_TS | run 04 |
+| clk_core setup, slow corner, placed (ideal clocks) | WNS >= -0.61 ns at this milestone, 0 at sign-off | +0.099 ns | runs/04, 8e395c0 |
+| clk_smp setup, slow corner, placed | WNS >= -0.49 ns, then 0 | +3.932 ns | runs/04, 8e395c0 |
+| clk_fab and clk_ts setup, slow corner, placed | WNS >= 0 | +0.004 ns, +44.826 ns | runs/04, 8e395c0 |
 | hold at ss, tt and ff in func and shift | >= 0 | not measured (no clock tree yet) | |
-| throughput | >= 163.8 M bins/s | 163.84 | bench workload, signoff run on 7d98257 |
-| latency, FIFO read to demapper | <= 12 cycles | 11 (port-timing bound; 9 by design) | bench workload |
+| throughput | >= 163.8 M bins/s | 163.84 | bench workload, signoff run on a264f77 |
+| latency, FIFO read to demapper | <= 12 cycles | 11 (port-timing bound; 9 by design) | bench workload, a264f77 |
 | skew in each domain | <= 0.6 ns | not measured | |
 | insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | not measured | |
 | hold buffers and delay cells | <= 8% of cell area | not measured | |
 | static IR drop | <= 3% per rail | not measured | |
-| utilization at the floorplan | 45% | RUN1_UTIL | run 04 |
-| outline | 5:1 | RUN1_DIE | run 04 |
-| cells as placed | about 38,000 (plan estimate) | RUN1_CELLS | run 04 |
-| synthesized cells | <= 114,000 (1.5 x 76,000) | RUN1_SYNTH | run 04 |
-| RTL coverage | >= 90% lines and branches | 99.9% lines, 98.9% branches | signoff coverage on 7d98257 |
-| mutants | >= 85% of 30, >= 70% of 20 control | 83.3% and 95% | signoff mutants on 78efaff, runs/03 |
+| utilization at the floorplan | 45% | 45.04% | runs/04, 8e395c0 |
+| outline | 5:1 | 5717.34 x 1142.40 um | runs/04, 8e395c0 |
+| cells as placed | about 38,000 (plan estimate) | 98,557 (taps aside) | runs/04, 8e395c0 |
+| synthesized cells | <= 114,000 (1.5 x 76,000) | 85,902 | runs/04, 8e395c0 |
+| RTL coverage | >= 90% lines and branches | 99.9% lines, 98.9% branches | signoff coverage on a264f77 |
+| mutants | >= 85% of 30, >= 70% of 20 control | 90% (27 of 30) and 100% (20 of 20) | signoff mutants on a264f77, runs/03 |
 
 
 ## What is closed and what is open
@@ -43,7 +44,9 @@ Closed in this milestone:
   (`doc/design_review.rst`), including both cases of the second review.
 - The bit-exact reference model and its generated cases.
 - The full RTL, every unit at full size with all nine SRAMs, LANES = 2.
-- The self-checking testbench: all eleven runs pass on the RTL and on the RTL as Yosys reads it.
+- The self-checking testbench: all eleven runs pass on the RTL and on the RTL as Yosys reads it,
+  with 99.9% line coverage, and the mutants check passes (three survivors explained in
+  `runs/03_mutants.rst`).
 - Constraints for func and shift, `design.json` and the sign-off configuration; `signoff run
   --early` passes its checks on the placed database.
 - The flow through detailed placement on the designed floorplan, with scan chains stitched by
@@ -51,7 +54,8 @@ Closed in this milestone:
 
 Open, each also in `signoff/pending`:
 
-- Mutants catch 25 of 30 against a bar of 26 (`runs/03_mutants.rst` lists the survivors).
+- The placed design meets setup on every clock at the slow corner with ideal clocks, but with
+  only 0.1 ns on clk_core and 4 ps on clk_fab to spare for the clock tree.
 - The placed cell count is more than twice the plan's estimate of 38,000. The delay-mapping
   script is the main cause; a delay target for ABC takes 15,000 cells off (`runs/01`) and is
   not yet placed.
