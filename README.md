@@ -59,8 +59,8 @@ Open, each also in `signoff/pending`:
 - The placed cell count is more than twice the plan's estimate of 38,000. The delay-mapping
   script is the main cause; a delay target for ABC takes 15,000 cells off (`runs/01`) and is
   not yet placed.
-- Global placement takes about 53 minutes, so CI takes over an hour against its aim of 20
-  minutes.
+- Global placement takes about 50 minutes, so `make ci` took 57 minutes in a fresh clone of
+  bab6b45 with an empty environment, against its aim of 20 minutes.
 - Clock trees, routing, the GDS, the whole sign-off run in both modes, hold, IR drop, and the
   project's own scripts for skew, insertion, hold buffers and scan shift are the next milestone.
   RTL is not frozen and the outline is not fixed.
