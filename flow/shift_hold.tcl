@@ -16,6 +16,10 @@ set_wire_rc_layers
 estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+# Padding lives in the session only: set it again so that legalization keeps
+# the tie cells' spacing (runs/05 left one npc.2 marker, not yet traced;
+# legalizing here without the padding is one suspect).
+set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
 detailed_placement
 check_placement -verbose
 
