@@ -30,7 +30,7 @@ bench, coverage and mutants come from a signoff run on a7a57c4.
 | static IR drop | <= 3% per rail | not measured | |
 | global route overflow | 0 | 119 edges (first full route) | runs/06 |
 | utilization at the floorplan | 45% | 44.97% | runs/06 |
-| outline | 5:1 | 5721.48 x 1145.12 um (not frozen) | runs/06 |
+| outline | 5:1 | 5721.48 x 1145.12 um at the frozen netlist | runs/06 |
 | cells as placed | about 38,000 (plan estimate) | about 100,000 | runs/06 |
 | synthesized cells | <= 114,000 (1.5 x 76,000) | 86,878 | runs/06 |
 | RTL coverage | >= 90% lines and branches | passes (signoff coverage) | signoff on a7a57c4 |
@@ -66,8 +66,22 @@ Open, each also in `signoff/pending`:
   into the AHB port-1 select; hold repair put delay cells on input ports.
 - The global route leaves 119 overflowed edges between the report SRAMs and the west
   coefficient bank.
-- RTL is not frozen and the outline is not fixed.
 - Global placement takes about an hour, so `make ci` takes over an hour against its 20-minute aim.
+
+## RTL freeze
+
+The RTL is frozen at commit ebc0931. Every later change under `rtl/` names, in its commit
+message, the report, review finding or failing test that calls for it. The change that the
+tree-stage timing pointed to, a shorter path from the FIFO head through the classifier into the
+AHB port-1 select, is not made. Every path met setup after placement with ideal clocks (+0.052 ns
+worst, on clk_core), and that path's miss after the tree comes with a tree 2.4 ns over its
+insertion limit. If it still misses on a tree within its limits, the change follows with that
+report as its reason.
+
+The outline for 45% utilization at the frozen netlist is 5721.48 x 1145.12 um (5:1): 86,878
+synthesized cells, 600,463 um2 of standard cells and 2,279,368 um2 of macros, 44.97% of the
+core, with core margins of 10.12 um (west and east) and 10.88 um (north and south) (`runs/06`).
+It joins the limits when the lock takes it.
 
 ## Using the repository
 
