@@ -2,6 +2,7 @@
 source flow/common.tcl
 
 open_stage global_route
+set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(GRT_MIN_LAYER)-$::env(GRT_MAX_LAYER) \
   -clock $::env(GRT_CLOCK_MIN_LAYER)-$::env(GRT_MAX_LAYER)
 

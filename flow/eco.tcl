@@ -2,6 +2,7 @@
 source flow/common.tcl
 
 open_stage route corners
+set_thread_count $::env(ROUTE_THREADS)
 read_built_timing
 set_cell_rules
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -11,7 +12,7 @@ set_routing_layers -signal $::env(GRT_MIN_LAYER)-$::env(GRT_MAX_LAYER) \
 # Extract the routed wires of a saved database in a session of its own
 proc extract_routed {stage} {
   exec env EXTRACT_DB=$::build/$stage.odb EXTRACT_SPEF=$::build/$stage.spef \
-    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl \
+    openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) flow/extract.tcl \
     > $::build/logs/extract_$stage.log 2>@1
   read_spef $::build/$stage.spef
   puts "eco: parasitics of $stage.odb"

@@ -170,6 +170,10 @@ GRT_ANTENNA_ITERATIONS ?= 5
 GRT_ANTENNA_MARGIN ?= 30
 
 # Detailed routing
+# The routing stages run alone on the machine, so they take more threads than
+# the rest of the flow. The count is pinned, since the router's result depends
+# on it.
+ROUTE_THREADS ?= 14
 ROUTE_SEED ?= 42
 ROUTE_ITERATIONS ?= 64
 ROUTE_ANTENNA_ROUNDS ?= 3
@@ -177,6 +181,10 @@ ROUTE_ANTENNA_ROUNDS ?= 3
 # ECO on the routed database
 ECO_ROUNDS ?= 2
 ECO_HOLD_MARGIN ?= 0.02
+
+# Sign-off
+# Checks that the sign-off run may start side by side
+SIGNOFF_JOBS ?= 14
 
 # Fill and stream-out
 FINAL_FILL_CELLS ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
