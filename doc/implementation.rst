@@ -46,28 +46,64 @@ global placer charges every tap on the die to a region's fixed area, so a
 Clock trees
 -----------
 
-Each of the four clocks gets a tree of its own from its port. The tree
-builder uses clkbuf_8 and clkbuf_16 only, because clkbuf_4 stages in the
-first trees drove 0.4 pF with 1.9 ns slews. Leaf clusters hold up to 30
-registers within 60 um. Clock gates (123 sdlclkp_2 cells) are sinks of their
-parent tree and get a subtree each.
+clk_core and clk_fab enter at the south centre and must reach registers
+2.8 mm away at either end of the strip. A tree left to the tree builder
+needed eight or more clkbuf_16 stages of about 0.45 ns for that reach, so
+each of the two clocks runs on a trunk laid by ``flow/cts.tcl``, and the tree
+builder makes only the regional trees under it. clk_smp and clk_ts keep a
+tree of their own from their ports. The tree builder uses clkbuf_8 and
+clkbuf_16 only, because clkbuf_4 stages in the first trees drove 0.4 pF with
+1.9 ns slews. Leaf clusters hold up to 30 registers within 60 um.
+
+Trunk
+   The trunk climbs from the port to the band between the two macro rows and
+   runs east and west along it as a chain of clkinv_16 cells, one every
+   700 um. At the slow corner a clkinv_16 drives such a hop in about 0.35 ns,
+   against 0.5 ns for a clkbuf_16, whose small first stage sets its delay.
+   The hops alternate between the rising and the falling clock.
+
+Taps
+   The sinks of each clock are sorted into columns of 175 um. Each column
+   gets a tap on the trunk, a clkbuf_16 on a rising hop or a clkinv_8 on a
+   falling one, so every tap net carries the clock upright. A column with
+   more than 300 registers gets one tap for each 300, split from south to
+   north. The tree builder is given the tap nets alone, so the trunk is not
+   buffered again, and the root buffer that it puts under every tap is folded
+   into the tap.
+
+Clock gates
+   The clock gates (107 sdlclkp_2 cells on clk_core) hang on taps of their
+   own, a clkbuf_16 or clkinv_16 that drives the gates of its column with no
+   tree in between. A gate and the tree behind it then stand in for the
+   regional tree in front of an ungated register. Behind a gate with up to
+   64 registers the leaf buffers are removed and the gate's root buffer
+   drives the registers itself. Hung on the register leaves, as the tree
+   builder does, the gated registers arrived about 0.9 ns after their
+   neighbours.
+
+Tap balance
+   Taps near the centre see the trunk earlier, and a column with few sinks
+   gets a shallower tree. ``flow/cts.tcl`` delays every tap whose latest
+   register arrives more than one clkbuf_4 (about 0.2 ns) before the latest
+   register of both trunks by clkbuf_4 pads at its input, for up to three
+   rounds. Because both trunks are lined up to one latest register, the mean
+   arrivals of clk_core and clk_fab come out within a few tens of ps.
 
 SRAM clock pins
    The tree builder would put the 18 SRAM clock pins on a macro tree of their
    own, clocked apart from the registers that the SRAMs exchange data with.
    ``flow/cts.tcl`` disconnects them before the trees are built and then
-   connects each pin to the leaf net of its own clock whose driver is
-   nearest. Port 0 of every SRAM is on a clk_core leaf and port 1 on a clk_fab
-   leaf.
+   connects each pin to the upright register leaf of its own clock whose
+   driver is nearest. Port 0 of every SRAM is on a clk_core leaf and port 1
+   on a clk_fab leaf.
 
 Skew
-   The tree builder balances gated subtrees and the two ends of the strip
-   only coarsely, so the registers of clk_core arrived up to 2 ns apart at
-   the slow corner. ``flow/cts.tcl`` then delays every leaf net whose
-   registers arrive more than 0.4 ns before the latest register of its tree,
-   by a clkbuf_16 between the leaf's driver and its registers, one per round
-   for up to five rounds. The latest leaf is not moved, so this does not
-   shorten the insertion delay.
+   Within a tap the registers still spread by up to about 0.5 ns at the slow
+   corner. Every leaf net whose registers arrive more than 0.4 ns before the
+   latest register of its clock gets a clkbuf_16 between its driver and its
+   registers, one per round for up to five rounds. SRAM clock pins are left
+   out of this step, so that their arrival does not set the target. The
+   latest leaf is not moved, so this does not lengthen the insertion delay.
 
 clk_core and clk_fab
    The two clocks come from one root and are timed both ways, so their mean

@@ -21,22 +21,294 @@ foreach inst [block_instances] {
 }
 puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off"
 
-# Build the four trees
+# Build the trunks of clk_core and clk_fab
+# Each trunk climbs from its port at the south centre to the band between the
+# macro rows and runs east and west along it as a chain of clkinv_16 cells.
+# An inverter drives a long wire in about two thirds of the time of a clkbuf_16,
+# whose small first stage dominates at the slow corner. Taps hang on the trunk
+# at a fixed column pitch, a buffer on a rising net and an inverter on a
+# falling one, so every tap net carries the clock in its own polarity. Each
+# register takes the tap of its column, and the tree builder then makes one
+# regional tree under every tap.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set south_top 0
+set north_bottom [$core yMax]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [block_instances] {
+  set box [$inst getBBox]
+  if {[$box yMin] + [$box yMax] < 2 * $middle} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set trunk_y [microns [expr {($south_top + $north_bottom) / 2}]]
+puts [format "cts: trunk band between %.1f and %.1f um" [microns $south_top] [microns $north_bottom]]
+
+# Place one new cell and wire its input and output
+proc trunk_cell {master name x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [units $x] [units $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $output]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  return $net
+}
+
+# Lay one clock's trunk and taps
+proc build_trunk {clock y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set port_net [[$block findBTerm $clock] getNet]
+  set port_box [[$block findBTerm $clock] getBBox]
+  set centre [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set spacing $::env(CTS_TRUNK_SPACING)
+  set column $::env(CTS_TRUNK_COLUMN)
+  set inverter $::env(CTS_TRUNK_INVERTER)
+
+  # Take every sink off the port net and give it the column of its tap
+  # Clock gates go on taps of their own, which no tree is built under, so that
+  # a gate and its tree stand in for the regional tree in front of a register.
+  set columns {}
+  foreach iterm [$port_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set height [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set kind [expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "gate" : "tap"}]
+    dict lappend columns [expr {int(round(($x - $centre) / $column))}] [list $kind $height $iterm]
+    $iterm disconnect
+  }
+
+  # Climb from the port to the band
+  set root [trunk_cell $inverter ${clock}_trunk_root $centre [microns [$core yMin]] $port_net ${clock}_trunk_climb]
+
+  # Lay the trunk east and west, one inverter a hop, as far as the last tap
+  # Hop k of a side carries the rising clock where k is odd.
+  set low [microns [$core xMin]]
+  set high [expr {[microns [$core xMax]] - 10}]
+  set places {}
+  set reach {west 0 east 0}
+  foreach index [dict keys $columns] {
+    set x [expr {max($low, min($high, $centre + $index * $column))}]
+    set side [expr {$index < 0 ? "west" : "east"}]
+    set hop [expr {max(1, int(ceil(abs($x - $centre) / $spacing - 1e-6)))}]
+    dict set places $index [list $x $side $hop]
+    dict set reach $side [expr {max([dict get $reach $side], $hop)}]
+  }
+  set hops {}
+  foreach side {west east} direction {-1 1} {
+    set net $root
+    for {set hop 1} {$hop <= [dict get $reach $side]} {incr hop} {
+      set x [expr {$centre + $direction * ($hop - 1) * $spacing}]
+      set net [trunk_cell $inverter ${clock}_trunk_${side}_$hop $x $y $net ${clock}_trunk_${side}_$hop]
+      dict set hops $side $hop $net
+    }
+  }
+
+  # Hang the taps of each column and move its sinks onto them
+  # A column with more registers than one tap should drive is cut into parts
+  # of equal count from south to north, each with a tap of its own.
+  set taps {}
+  dict for {index sinks} $columns {
+    lassign [dict get $places $index] x side hop
+    set column_name [expr {$index < 0 ? "w[expr {-$index}]" : "e$index"}]
+    foreach kind {tap gate} {
+      set master [expr {$hop % 2 ? $::env(CTS_TRUNK_[string toupper $kind]_BUFFER) \
+        : $::env(CTS_TRUNK_[string toupper $kind]_INVERTER)}]
+      set group [lsort -real -index 1 [lsearch -all -inline -index 0 $sinks $kind]]
+      if {[llength $group] == 0} {
+        continue
+      }
+      set parts [expr {$kind eq "gate" ? 1 : int(ceil([llength $group] / double($::env(CTS_TRUNK_TAP_SINKS))))}]
+      set size [expr {int(ceil([llength $group] / double($parts)))}]
+      for {set part 0} {$part < $parts} {incr part} {
+        set name ${clock}_${kind}_$column_name
+        if {$parts > 1} {
+          append name _$part
+        }
+        set net [trunk_cell $master $name $x $y [dict get $hops $side $hop] $name]
+        foreach sink [lrange $group [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+          [lindex $sink 2] connect $net
+        }
+        dict set taps $name $kind
+      }
+    }
+  }
+  puts [format "cts: %s trunk of %d hops west and %d east, %d register taps, %d gate taps" $clock \
+    [dict get $reach west] [dict get $reach east] [llength [lsearch -all [dict values $taps] tap]] \
+    [llength [lsearch -all [dict values $taps] gate]]]
+  return $taps
+}
+
+set taps {}
+foreach clock $::env(CTS_TRUNK_CLOCKS) offset {-15 15} {
+  set taps [dict merge $taps [build_trunk $clock [expr {$trunk_y + $offset}]]]
+}
+set tap_nets [dict keys $taps]
+set register_taps [dict keys [dict filter $taps value tap]]
+set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
+detailed_placement
+
+# Build the regional trees and the other clocks' trees
+# The tree builder takes only the nets that it is given, so the trunks stay as
+# laid. Every gated clock is listed too, since a net behind a clock gate gets
+# no tree otherwise.
+set roots $register_taps
+foreach clock {clk_core clk_fab clk_smp clk_ts} {
+  if {$clock ni $::env(CTS_TRUNK_CLOCKS)} {
+    lappend roots [[[$block findBTerm $clock] getNet] getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tap_places {}
+foreach tap $tap_nets {
+  dict set tap_places $tap [[$block findInst $tap] getLocation]
+}
 set_wire_rc_layers
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+clock_tree_synthesis -clk_nets [join $roots " "] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
+
+# Put the taps back on the trunk
+# The tree builder moves each tap towards its sinks, which would stretch the
+# trunk nets that every other tap shares.
+dict for {tap place} $tap_places {
+  [$block findInst $tap] setLocation {*}$place
+}
+
+# Flatten the small trees behind clock gates
+# The gated registers arrive last, since a gate adds a stage to the regional
+# tree in front of them. Where a gate clocks few registers, its root buffer
+# drives them all and the leaf buffers under it are removed, which saves
+# about 0.15 ns at the slow corner.
+proc flatten_gate_tree {gate limit} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {__clkbuf_[0-9]+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return 0
+  }
+  set root_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  set buffers {}
+  set registers {}
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend registers $iterm
+      }
+    }
+  }
+  if {[llength $buffers] == 0 || [llength $registers] > $limit} {
+    return 0
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return 1
+}
+
+set flattened 0
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    incr flattened [flatten_gate_tree $inst $::env(CTS_GATE_FLAT)]
+  }
+}
+puts "cts: $flattened gated trees flattened"
+
+# Fold each tree's root buffer into the cell that drives it
+# The tree builder starts every tree with a root buffer, which behind a tap or
+# a clock gate only repeats the stage in front of it. Its loads move to the
+# tap or gate, which saves a stage of about 0.4 ns at the slow corner. A gate
+# keeps its root buffer where that drives registers or more than two loads,
+# since an sdlclkp_2 is too weak for them.
+proc fold_root {net limit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![regexp {__clkbuf_[0-9]+$} [[$root getMaster] getName]]} {
+    return 0
+  }
+  set output [[$root findITerm X] getNet]
+  set moved {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {$limit > 0 && ![regexp {__clk(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      lappend moved $iterm
+    }
+  }
+  if {$limit > 0 && [llength $moved] > $limit} {
+    return 0
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $output
+  return 1
+}
+
+set folded 0
+foreach tap $register_taps {
+  incr folded [fold_root [$block findNet $tap] 0]
+}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    incr folded [fold_root [[$inst findITerm GCLK] getNet] 2]
+  }
+}
+puts "cts: $folded root buffers folded"
 
 # Find the leaf nets of a tree
-# Leaves are the nets reached from the root through clock buffers alone, so
-# nets behind a clock gate are never chosen.
+# Leaves are the nets reached from the root through clock buffers and
+# inverters alone, so nets behind a clock gate are never chosen. Only nets
+# that carry the clock in its own polarity count.
 proc tree_leaves {root} {
   set leaves {}
-  set pending [list [[ord::get_db_block] findNet $root]]
+  set pending [list [[ord::get_db_block] findNet $root] 0]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    set pending [lassign $pending net inverted]
     set registers 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -44,17 +316,17 @@ proc tree_leaves {root} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$master in $::env(CTS_BUFFERS) || $master eq $::env(CTS_ROOT_BUFFER)} {
+      if {[regexp {__clk(buf|inv)_[0-9]+$} $master -> kind]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]
           }
         }
-      } else {
+      } elseif {![string match *sdlclkp* $master]} {
         incr registers
       }
     }
-    if {$registers > 0} {
+    if {$registers > 0 && !$inverted} {
       lappend leaves $net
     }
   }
@@ -97,25 +369,124 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Line up the taps of both trunks
+# Taps near the centre see the trunk earlier, and a column with few sinks gets
+# a shallower tree, so the latest register under each tap differs from tap to
+# tap by up to about 1 ns. Each tap is delayed by pad buffers at its input
+# until its latest register lies within one pad of the latest of both trunks.
+# Pads are counted down, since the first pad behind a slow trunk edge takes
+# longer than the rest. Lining up the latest registers keeps the insertion
+# that of the latest tap, and the means of clk_core and clk_fab come out close.
+proc register_arrivals {clocks} {
+  set arrivals {}
+  foreach clock $clocks {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+      if {![dict exists $arrivals $name] || $arrival > [dict get $arrivals $name]} {
+        dict set arrivals $name $arrival
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Latest register under a tap, through buffers, inverters and clock gates
+proc tap_latest {tap arrivals} {
+  set latest ""
+  set pending [list [[ord::get_db_block] findNet $tap]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__(clkbuf|clkinv|sdlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[dict exists $arrivals [$inst getName]]} {
+        set arrival [dict get $arrivals [$inst getName]]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+set step $::env(CTS_TRUNK_PAD_STEP)
+set target ""
+for {set round 1} {$round <= $::env(CTS_TRUNK_ROUNDS)} {incr round} {
+  set arrivals [register_arrivals $::env(CTS_TRUNK_CLOCKS)]
+  set latest {}
+  foreach tap $tap_nets {
+    set arrival [tap_latest $tap $arrivals]
+    if {$arrival ne ""} {
+      dict set latest $tap $arrival
+    }
+  }
+
+  # Fix the target from the first round, so that an overshoot cannot move it
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    set earliest [tcl::mathfunc::min {*}[dict values $latest]]
+    puts [format "cts: latest register under a tap from %.3f to %.3f ns" $earliest $target]
+  }
+
+  set padded 0
+  dict for {tap arrival} $latest {
+    set count [expr {int(($target - $arrival) / $step)}]
+    if {$count <= 0} {
+      continue
+    }
+    lassign [[[ord::get_db_block] findInst $tap] getLocation] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set name ${tap}_pad_${round}_$pad
+      insert_buffer -buffer_cell $::env(CTS_TRUNK_PAD_BUFFER) -load_pins [get_pins $tap/A] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+    }
+    incr padded $count
+  }
+  puts "cts: tap round $round, $padded pad buffers"
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Delay the early leaves of each tree
-# The tree builder balances gated subtrees and the ends of the strip only
-# coarsely, so registers of one tree arrived up to 2 ns apart at the slow
+# Registers under one tap still arrive up to about 0.5 ns apart at the slow
 # corner. Every leaf net whose registers arrive more than the skew target
-# before the tree's latest gets a clkbuf_16 between its driver and its
-# registers, one per round, until none is early. A buffer adds about as much
-# as the target allows, so the latest leaf moves by little. Late leaves cannot
-# be made earlier this way, so the insertion stays that of the latest leaf.
+# before the tree's latest register gets a clkbuf_16 between its driver and
+# its registers, one per round, until none is early. The buffer takes only the
+# registers, since a leaf net of the tree builder can also feed the next level,
+# and SRAM clock pins stay where they hang, since their late arrival would
+# otherwise set the target. A buffer adds about as much as the target allows,
+# so the latest leaf moves by little. Late leaves cannot be made earlier this
+# way, so the insertion stays that of the latest leaf.
 proc leaf_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $arrival]
+        || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
     set net [get_nets -of_objects $pin]
     set name [get_full_name $net]
-    if {![dict exists $arrivals $name] || $arrival > [lindex [dict get $arrivals $name] 0]} {
-      dict set arrivals $name [list $arrival $net]
+    if {![dict exists $arrivals $name]} {
+      dict set arrivals $name [list $arrival $net [list $pin]]
+    } else {
+      lassign [dict get $arrivals $name] latest net pins
+      dict set arrivals $name [list [expr {max($latest, $arrival)}] $net [lappend pins $pin]]
     }
   }
   return $arrivals
@@ -133,7 +504,7 @@ foreach clock {clk_core clk_fab clk_smp clk_ts} {
     set arrivals [leaf_arrivals $clock]
     set early 0
     dict for {name entry} $arrivals {
-      lassign $entry arrival net
+      lassign $entry arrival net pins
       if {$arrival >= $target} {
         continue
       }
@@ -143,7 +514,7 @@ foreach clock {clk_core clk_fab clk_smp clk_ts} {
       }
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
       set buffer ${clock}_skew_${round}_$early
-      insert_buffer -net $net -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      insert_buffer -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) \
         -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name $buffer
       incr early
     }

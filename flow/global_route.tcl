@@ -24,13 +24,21 @@ foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_ADJUSTMENTS) {
 global_route -congestion_iterations $::env(GRT_ITERATIONS) \
   -congestion_report_file $build/reports/grt_congestion.rpt -allow_congestion -verbose
 
+# Limit the rerouting of repaired nets
+# Each repair reroutes its nets at once, and with overflow left the router
+# then spends every congestion iteration again: repair_design ran for over
+# 45 minutes without finishing a pass. The repairs and every incremental
+# route below take a few, since global_route resets the count to 50 when it
+# is not given.
+grt::set_congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
+
 # Repair slew, capacitance and fanout on routed parasitics
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
 set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_design.rpt
+global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion -congestion_report_file $build/reports/grt_congestion_design.rpt
 
 # Add antenna diodes
 # Diodes go in before the timing repair, which then sees their load. The
@@ -42,9 +50,9 @@ repair_antennas $::env(GRT_DIODE) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_timing.rpt
+global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion -congestion_report_file $build/reports/grt_congestion_timing.rpt
 check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.txt
 

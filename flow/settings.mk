@@ -142,9 +142,29 @@ CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # Leaf clusters of 30 flops within 60 um keep the leaf nets short.
 CTS_CLUSTER_SIZE ?= 30
 CTS_CLUSTER_DIAMETER ?= 60
-# Trunk buffers every 500 um. At the default spacing the 5.7 mm strip took
-# 5 ns of insertion at the slow corner.
+# Buffers every 500 um in the trees that the tree builder makes. At its
+# default spacing a stock tree over the 5.7 mm strip took 5 ns of insertion
+# at the slow corner.
 CTS_BUFFER_DISTANCE ?= 500
+# clk_core and clk_fab run on trunks of clkinv_16 with a hop every 700 um,
+# which takes 0.3 to 0.5 ns at the slow corner with its taps. A tap every
+# 175 um, and one more for each 300 registers of the column, feeds the
+# regional tree of its column. Clock gates get taps of their own. Taps are
+# lined up by clkbuf_4 pads of about 0.2 ns each.
+CTS_TRUNK_CLOCKS ?= clk_core clk_fab
+CTS_TRUNK_INVERTER ?= sky130_fd_sc_hd__clkinv_16
+CTS_TRUNK_SPACING ?= 700
+CTS_TRUNK_COLUMN ?= 175
+CTS_TRUNK_TAP_SINKS ?= 300
+CTS_TRUNK_TAP_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+CTS_TRUNK_TAP_INVERTER ?= sky130_fd_sc_hd__clkinv_8
+CTS_TRUNK_GATE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+CTS_TRUNK_GATE_INVERTER ?= sky130_fd_sc_hd__clkinv_16
+CTS_TRUNK_PAD_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
+CTS_TRUNK_PAD_STEP ?= 0.2
+CTS_TRUNK_ROUNDS ?= 3
+# A clock gate with up to this many registers drives them through one buffer.
+CTS_GATE_FLAT ?= 64
 # clk_core and clk_fab mean arrivals are matched within 50 ps at the slow corner.
 CTS_BALANCE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_BALANCE_TOLERANCE ?= 0.05
@@ -163,6 +183,7 @@ GRT_CLOCK_MIN_LAYER ?= met1
 # Share of each layer's tracks kept back, met1 to met5
 GRT_ADJUSTMENTS ?= 0.45 0.35 0.2 0.15 0.15
 GRT_ITERATIONS ?= 100
+GRT_REPAIR_ITERATIONS ?= 3
 GRT_SETUP_MARGIN ?= 0.05
 GRT_HOLD_MARGIN ?= 0.1
 GRT_DIODE ?= sky130_fd_sc_hd__diode_2
