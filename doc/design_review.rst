@@ -59,17 +59,18 @@ are recorded in ``runs/``.
      - serious
      - A read register per macro beside it, one 32-bit read bus, channels sized from a track count.
      - floorplan check (read registers in the edge channels); global route of ``runs/06``: 119
-       overflowed edges, some in the south channel beside lane 0's pins (open); sign-off
-       electrical check (open)
+       overflowed edges, some in the south channel beside lane 0's pins, and 85 with the trunks
+       of ``runs/07``; the channel study there traces them to the passage beside report_ram1
+       and the south channel at x 1800 to 2000 um (open); sign-off electrical check (open)
    * - R7
      - In shift, registers on the small clk_smp and clk_ts trees arrive 1.5 to 2 ns before the mean,
        outside the port-skew window of 1.2 ns.
      - serious
      - Pad the clk_smp and clk_ts roots to within 0.5 ns of clk_core; chains start and end on
        clk_core or clk_fab registers.
-     - own clock report in shift (``scripts/clock_report.tcl``); the trees of ``runs/06`` are not
-       padded yet, clk_smp at 2.27 ns against clk_core at 5.95 ns (open); sign-off clocks check
-       in shift (open)
+     - own clock report in shift (``scripts/clock_report.tcl``); the roots are not padded yet:
+       with the trunks of ``runs/07`` clk_core has a mean of 3.09 ns at ss, clk_smp 2.32 ns and
+       clk_ts 0.77 ns (open); sign-off clocks check in shift (open)
    * - R8
      - A zero-wait SRAM read or a clk_core register on an AHB port cannot meet the 11.0 ns budget.
      - serious
@@ -151,8 +152,10 @@ are recorded in ``runs/``.
        against 3.5 ns.
      - low
      - A designed trunk from the centre.
-     - own insertion-delay script at every corner; the stock tree of ``runs/06`` gives a mean
-       of 5.95 ns at ss, so the designed trunk is still needed (open)
+     - own insertion-delay script at every corner: the designed trunks of ``runs/07`` give
+       3.236 ns (clk_core) and 3.294 ns (clk_fab) at ss, skew 0.385 and 0.439 ns, with
+       placement parasitics after the tree (the stock tree of ``runs/06``: 7.361 ns); on the
+       routed design (open)
    * - R22
      - Demapper pin locations were inconsistent.
      - low

@@ -24,21 +24,21 @@ foreach layer {met1 met2 met3 met4 met5} adjustment $::env(GRT_ADJUSTMENTS) {
 global_route -congestion_iterations $::env(GRT_ITERATIONS) \
   -congestion_report_file $build/reports/grt_congestion.rpt -allow_congestion -verbose
 
-# Limit the rerouting of repaired nets
-# Each repair reroutes its nets at once, and with overflow left the router
-# then spends every congestion iteration again: repair_design ran for over
-# 45 minutes without finishing a pass. The repairs and every incremental
-# route below take a few, since global_route resets the count to 50 when it
-# is not given.
-grt::set_congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
-
-# Repair slew, capacitance and fanout on routed parasitics
-estimate_parasitics -global_routing
-repair_design
+# Repair on placement parasitics
+# With global-route parasitics every repair reroutes its nets at once, and
+# with overflow left each reroute scans the whole grid: repair_design ran for
+# over 45 minutes without finishing a pass. The repairs read placement
+# parasitics instead, and the changed nets are routed once at the end of each
+# step. The ECO repairs again on extracted parasitics. global_route resets
+# its iteration count to 50 when it is not given, so every incremental route
+# states its own.
 global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
+estimate_parasitics -placement
+repair_design
 set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
 detailed_placement
-global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion -congestion_report_file $build/reports/grt_congestion_design.rpt
+global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion \
+  -congestion_report_file $build/reports/grt_congestion_design.rpt
 
 # Add antenna diodes
 # Diodes go in before the timing repair, which then sees their load. The
@@ -47,12 +47,13 @@ repair_antennas $::env(GRT_DIODE) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
   -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 
 # Repair setup, then hold with a margin, at both corners
-estimate_parasitics -global_routing
+global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
-global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
 detailed_placement
-global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion -congestion_report_file $build/reports/grt_congestion_timing.rpt
+global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion \
+  -congestion_report_file $build/reports/grt_congestion_timing.rpt
 check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.txt
 

@@ -70,3 +70,12 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 119
      - not run
      - 86,878 synthesized, 2.88 mm2 with macros
+   * - ``07_designed_trunk.rst``
+     - ebc0931 RTL, flow 35fe025
+     - clock tree; global route (85 overflow)
+     - -0.009 (after the tree)
+     - -0.009
+     - +0.100 ns (placement parasitics)
+     - 85
+     - not run
+     - 1,903 clock cells, 103 + 278 hold cells

@@ -11,24 +11,26 @@ SRAM macros and eight scan chains.
 
 **Status: not signed off.** The design is placed, clock-tree built and globally routed at
 full size; its detailed route, GDS and whole sign-off run had not finished when these figures
-were committed (see "What is closed and what is open"). Placement and clock-tree figures below come
-from the build of commit ebc0931's RTL with the flow of commit a7a57c4 (`runs/06_full_pass.rst`);
-routed-trial figures come from the older placed database of 8e395c0 (`runs/05_clock_tree_trials.rst`);
-bench, coverage and mutants come from a signoff run on a7a57c4.
+were committed (see "What is closed and what is open"). Placement figures come from the build
+of commit ebc0931's RTL with the flow of commit a7a57c4 (`runs/06_full_pass.rst`); clock-tree
+and global-route figures come from the same placed database with the designed trunks of
+commit 35fe025 (`runs/07_designed_trunk.rst`); routed-trial figures come from the older placed
+database of 8e395c0 (`runs/05_clock_tree_trials.rst`); bench, coverage and mutants come from a
+signoff run on a7a57c4.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | WNS >= 0 | placed: clk_core +0.052, clk_smp +3.698, clk_fab +0.340, clk_ts +43.09 ns (ideal clocks); after the tree: clk_core -1.210, clk_fab -1.368 ns; routed: not yet | runs/06 |
-| hold at ss, tt and ff in func and shift | >= 0 | after the tree (placement parasitics): >= +0.099 ns func, +0.100 ns shift; routed: not yet | runs/06 |
+| setup at ss_100C_1v60 | WNS >= 0 | placed: clk_core +0.052, clk_smp +3.698, clk_fab +0.340, clk_ts +43.09 ns (ideal clocks); after the tree: clk_core -0.009 (1 endpoint), clk_fab +0.044 ns; routed: not yet | runs/06, runs/07 |
+| hold at ss, tt and ff in func and shift | >= 0 | after the tree (placement parasitics, ss and ff): >= +0.100 ns func, +0.100 ns shift; routed: not yet | runs/07 |
 | throughput | >= 163.8 M bins/s | 163.84 | bench workload, signoff on a7a57c4 |
 | latency, FIFO read to demapper | <= 12 cycles | 11 | bench workload, signoff on a7a57c4 |
-| skew in each domain | <= 0.6 ns | trial tree: clk_core 2.08 ns at ss before leaf padding; routed: not yet | runs/05, scripts/clock_report.tcl |
-| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | mean at ss after the tree: clk_core 5.95, clk_fab 5.86, clk_smp 2.27, clk_ts 0.78 ns | runs/06 |
-| hold buffers and delay cells | <= 8% of cell area | trial tree: 1.25%; full pass: 2,814 hold cells before routing, share not yet measured | runs/05, runs/06 |
+| skew in each domain | <= 0.6 ns | after the tree at ss: clk_core 0.385, clk_fab 0.439, clk_smp 0.214, clk_ts 0.029 ns (placement parasitics); routed: not yet | runs/07, scripts/clock_report.tcl |
+| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | latest register at ss after the tree: clk_core 3.236, clk_fab 3.294, clk_smp 2.410, clk_ts 0.772 ns (placement parasitics); routed: not yet | runs/07 |
+| hold buffers and delay cells | <= 8% of cell area | 103 hold cells at the tree and 278 in shift, share not yet measured on the routed design | runs/07 |
 | static IR drop | <= 3% per rail | not measured | |
-| global route overflow | 0 | 119 edges (first full route) | runs/06 |
+| global route overflow | 0 | 85 edges with the designed trunks (119 with the stock tree) | runs/06, runs/07 |
 | utilization at the floorplan | 45% | 44.97% | runs/06 |
 | outline | 5:1 | 5721.48 x 1145.12 um at the frozen netlist | runs/06 |
 | cells as placed | about 38,000 (plan estimate) | about 100,000 | runs/06 |
@@ -58,14 +60,15 @@ Closed:
 Open, each also in `signoff/pending`:
 
 - The routed database, GDS and whole sign-off run of the current design.
-- Clock insertion is far over its limit at the slow corner (5.9 ns against 3.5 ns for
-  clk_core): the stock tree builder needs 8 or more clkbuf_16 stages of about 0.45 ns each
-  across the 5.7 mm strip. Review finding R21 asked for a designed trunk from the centre, which
-  is not built yet. With 5% on-chip variation the long tree also costs port paths about 0.6 ns.
-- Setup after the tree misses by 1.2 ns on port paths into the map loader and on the FIFO head
-  into the AHB port-1 select; hold repair put delay cells on input ports.
-- The global route leaves 119 overflowed edges between the report SRAMs and the west
-  coefficient bank.
+- Clock trees: the designed trunks (review finding R21) meet insertion and skew after the
+  tree with placement parasitics; the routed figures are not measured yet. The root padding
+  of clk_ts in shift (review finding R7) is not built: clk_ts arrives 2.3 ns before the clk_core
+  mean at ss.
+- Setup after the tree misses by 9 ps on one path from the timestamp unit at the east edge to
+  the classifier in the west.
+- The global route leaves 85 overflowed edges, in the passage beside report_ram1 over the west
+  coefficient bank and in the south channel beside lane 0 (`runs/07`). Moving the report SRAMs
+  to the south row cleared both in a trial, but changes the planned floorplan.
 - Global placement takes about an hour, so `make ci` takes over an hour against its 20-minute aim.
 
 ## RTL freeze
