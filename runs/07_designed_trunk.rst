@@ -83,8 +83,8 @@ each step; the ECO repairs again on extracted parasitics.
 Channel study
 -------------
 
-A study on copies of the same databases, with a probe that routes a database
-as ``flow/global_route.tcl`` does, found no overflow on ``place.odb`` (0 after
+A study on copies of the same databases, with ``scripts/congestion_probe.tcl``, which routes a
+database as ``flow/global_route.tcl`` does, found no overflow on ``place.odb`` (0 after
 16 iterations) and 101 edges on run 06's ``shift_hold.odb``. The overflow
 comes with the clock tree and the hold cells, in two places:
 
