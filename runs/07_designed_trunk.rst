@@ -105,3 +105,59 @@ missed by 0.639 ns at placement on the FIFO head to ``u_ahb/sram_csb1``. The
 move changes the planned floorplan and needs the review step, so it is not
 in the flow. The blockage-only variant was not run through the timing-driven
 flow.
+
+Antenna repair at global route
+------------------------------
+
+With repairs on placement parasitics, the slew and capacitance repair took
+seconds (114 slew and 6 capacitance misses, 104 cells resized and 72 buffers
+added). The antenna repair then found 1,645 violations, inserted 1,205
+jumpers on 1,066 nets, found 797 violations and inserted 2,278 diodes::
+
+   [INFO GRT-0012] Found 1645 antenna violations.
+   [INFO GRT-0302] Inserted 1205 jumpers for 1066 nets.
+   [INFO GRT-0012] Found 797 antenna violations.
+   [INFO GRT-0015] Inserted 2278 diodes.
+
+It then stayed in the global router's maze routing of the changed nets
+(``repairAntennas`` calling ``updateDirtyRoutes`` and
+``FastRouteCore::mazeRouteMSMD``, three stack samples) for over an hour
+without a message. Run 06 stopped at the same place. The OpenROAD issue
+tracker reports the same stack, with repair_antennas stuck in its routing
+update, in issue 5668. The detailed-route stage repairs antennas again after
+routing, so one way on is to leave the repair at global route out until the
+overflow is gone; the record below shows the global-route timing of a copy
+of the stage without it.
+
+Global-route timing without the antenna repair
+----------------------------------------------
+
+A copy of the stage without ``repair_antennas``, run at 4 threads on the same
+``shift_hold.odb``, routed in 27 minutes (85 overflowed edges), repaired on
+placement parasitics, and gave on global-route parasitics:
+
+.. table:: Global route, repairs on placement parasitics, no antenna repair
+
+   ========  ==================================  ===================================
+   clock     setup WNS / TNS (ns), endpoints     hold WNS / TNS (ns), endpoints
+   ========  ==================================  ===================================
+   clk_core  -2.290 / -12.001, 39                -0.285 / -31.316, 272
+   clk_smp   +3.087                              +0.105
+   clk_fab   -1.411 / -12.395, 10                +0.038
+   clk_ts    +40.156                             +0.196
+   ========  ==================================  ===================================
+
+Three causes show in the worst paths:
+
+- a nor2_4 in lane 0's output buffer drives 0.522 pF with a 5 ns slew on the
+  enable of a clock gate, a net whose global route is far longer than its
+  placement estimate, which the repair on placement parasitics did not see;
+- clock gates hang on trunk taps and their clock pins arrive at 2.27 ns
+  against 3.04 ns for the registers, so every gating check from a register
+  or a port loses about 0.8 ns to the trunk itself;
+- the FIFO head through the classifier into ``u_ahb/sram_csb1`` misses by
+  0.624 ns, as in run 06.
+
+The 272 clk_core hold endpoints were not traced. These figures are from a
+trial, not from a flow stage, and the stage's repairs are still to be chosen
+from them.

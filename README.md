@@ -65,7 +65,13 @@ Open, each also in `signoff/pending`:
   of clk_ts in shift (review finding R7) is not built: clk_ts arrives 2.3 ns before the clk_core
   mean at ss.
 - Setup after the tree misses by 9 ps on one path from the timestamp unit at the east edge to
-  the classifier in the west.
+  the classifier in the west. On global-route parasitics a trial gave -2.290 ns on clk_core
+  (39 endpoints), -1.411 ns on clk_fab and -0.285 ns of hold on 272 clk_core endpoints: a
+  long enable net behind a clock gate, clock gates on the trunk taps arriving 0.8 ns before
+  their registers, and the FIFO head into the AHB port-1 select (`runs/07`).
+- The antenna repair at global route stays in the router's rerouting for over an hour after
+  inserting 2,278 diodes (`runs/07`), so the detailed route, GDS and sign-off run were not
+  reached again.
 - The global route leaves 85 overflowed edges, in the passage beside report_ram1 over the west
   coefficient bank and in the south channel beside lane 0 (`runs/07`). Moving the report SRAMs
   to the south row cleared both in a trial, but changes the planned floorplan.
