@@ -154,8 +154,9 @@ are recorded in ``runs/``.
      - A designed trunk from the centre.
      - own insertion-delay script at every corner: the designed trunks of ``runs/07`` give
        3.236 ns (clk_core) and 3.294 ns (clk_fab) at ss, skew 0.385 and 0.439 ns, with
-       placement parasitics after the tree (the stock tree of ``runs/06``: 7.361 ns); on the
-       routed design (open)
+       placement parasitics after the tree (the stock tree of ``runs/06``: 7.361 ns), but
+       3.954 ns and 1.386 ns of spread on global-route parasitics, with the trunk hops on low
+       layers (open)
    * - R22
      - Demapper pin locations were inconsistent.
      - low

@@ -158,6 +158,26 @@ Three causes show in the worst paths:
 - the FIFO head through the classifier into ``u_ahb/sram_csb1`` misses by
   0.624 ns, as in run 06.
 
-The 272 clk_core hold endpoints were not traced. These figures are from a
+Register and SRAM clock-pin arrivals on the same global-route parasitics,
+read by a scratch script (not one of the project's checks), at ss:
+
+.. table:: Clock arrival at ss on global-route parasitics (ns)
+
+   ========  ======  =====  =====  ======
+   clock     max     mean   min    spread
+   ========  ======  =====  =====  ======
+   clk_core  3.954   3.506  2.567  1.386
+   clk_fab   3.861   3.287  2.567  1.294
+   clk_smp   2.452   2.380  2.254  0.198
+   clk_ts    0.822   0.817  0.809  0.013
+   ========  ======  =====  =====  ======
+
+The trunks lose about 0.7 ns of insertion and their skew target on routed
+wires. Their hops are 700 um long, and the global router, which applies the
+clock layer range only to clock nets that drive no register, put the outer
+hops mostly on met1 in an earlier scratch route. The hops need an upper
+layer (a non-default rule or a routing-layer range of their own) before the
+trunks hold at route. The 272 clk_core hold endpoints, which likely follow
+from the same spread, were not traced. These figures are from a
 trial, not from a flow stage, and the stage's repairs are still to be chosen
 from them.

@@ -61,7 +61,9 @@ Open, each also in `signoff/pending`:
 
 - The routed database, GDS and whole sign-off run of the current design.
 - Clock trees: the designed trunks (review finding R21) meet insertion and skew after the
-  tree with placement parasitics; the routed figures are not measured yet. The root padding
+  tree with placement parasitics, but not on global-route parasitics (clk_core 3.954 ns
+  latest, 1.386 ns spread at ss), because their 700 um hops are routed on low layers
+  (`runs/07`). The root padding
   of clk_ts in shift (review finding R7) is not built: clk_ts arrives 2.3 ns before the clk_core
   mean at ss.
 - Setup after the tree misses by 9 ps on one path from the timestamp unit at the east edge to
