@@ -14,7 +14,7 @@ full size; its detailed route, GDS and whole sign-off run had not finished when 
 were committed (see "What is closed and what is open"). Placement figures come from the build
 of commit ebc0931's RTL with the flow of commit a7a57c4 (`runs/06_full_pass.rst`); clock-tree
 and global-route figures come from the same placed database with the designed trunks of
-commit 35fe025 (`runs/07_designed_trunk.rst`); routed-trial figures come from the older placed
+commit 35fe025 and the global-route repairs of 4b6936a (`runs/07_designed_trunk.rst`); routed-trial figures come from the older placed
 database of 8e395c0 (`runs/05_clock_tree_trials.rst`); bench, coverage and mutants come from a
 signoff run on a7a57c4.
 
