@@ -172,6 +172,14 @@ read by a scratch script (not one of the project's checks), at ss:
    clk_ts    0.822   0.817  0.809  0.013
    ========  ======  =====  =====  ======
 
+The pin counts include the 18 SRAM clock pins, which the table's minimum and
+spread may come from; registers and SRAM pins were not separated. A second
+scratch route of the same database, with clock nets kept to met3 to met5
+(``set_routing_layers -clock met3-met5``, 20 congestion iterations, no
+repair), gave clk_core 3.570 / 3.301 / 2.476 ns (spread 1.095) and clk_fab
+3.822 / 3.277 / 2.476 ns (spread 1.347): the upper layers take 0.38 ns off
+the latest clk_core pin, but not the spread.
+
 The trunks lose about 0.7 ns of insertion and their skew target on routed
 wires. Their hops are 700 um long, and the global router, which applies the
 clock layer range only to clock nets that drive no register, put the outer
