@@ -40,11 +40,19 @@ detailed_placement
 global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion \
   -congestion_report_file $build/reports/grt_congestion_design.rpt
 
-# Add antenna diodes
+# Add antenna diodes, where GRT_ANTENNA_ITERATIONS is above 0
 # Diodes go in before the timing repair, which then sees their load. The
-# ratio margin leaves room for the detailed router's longer wires.
-repair_antennas $::env(GRT_DIODE) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+# ratio margin leaves room for the detailed router's longer wires. With the
+# overflow still left, the repair's rerouting of the diode nets ran for over
+# an hour in the router's maze search in two runs (runs/06, runs/07), so the
+# flow sets 0 and the detailed route's antenna rounds place the diodes on the
+# routed wires instead.
+if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
+  repair_antennas $::env(GRT_DIODE) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+} else {
+  puts "global_route: antenna repair left to the detailed route"
+}
 
 # Repair setup, then hold with a margin, at both corners
 global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)

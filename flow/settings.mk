@@ -179,7 +179,10 @@ CTS_HOLD_MARGIN ?= 0.1
 # Global routing
 GRT_MIN_LAYER ?= met1
 GRT_MAX_LAYER ?= met5
-GRT_CLOCK_MIN_LAYER ?= met1
+# Clock nets on met3 to met5: on global-route parasitics the trunks' latest
+# clk_core register arrived 3.954 ns at ss with clock nets from met1, and
+# 3.570 ns with met3 to met5 (runs/07).
+GRT_CLOCK_MIN_LAYER ?= met3
 # Share of each layer's tracks kept back, met1 to met5
 GRT_ADJUSTMENTS ?= 0.45 0.35 0.2 0.15 0.15
 GRT_ITERATIONS ?= 100
@@ -187,7 +190,8 @@ GRT_REPAIR_ITERATIONS ?= 3
 GRT_SETUP_MARGIN ?= 0.05
 GRT_HOLD_MARGIN ?= 0.1
 GRT_DIODE ?= sky130_fd_sc_hd__diode_2
-GRT_ANTENNA_ITERATIONS ?= 5
+# 0 leaves antenna repair to the detailed route (flow/global_route.tcl)
+GRT_ANTENNA_ITERATIONS ?= 0
 GRT_ANTENNA_MARGIN ?= 30
 
 # Detailed routing
