@@ -15,8 +15,8 @@ is a setting in ``flow/settings.mk``.
    ============  ========================  =====================  ==========================================
    cts           ``flow/cts.tcl``          ``cts.odb``            four clock trees, balance, repair
    shift_hold    ``flow/shift_hold.tcl``   ``shift_hold.odb``     hold repair in scan shift
-   global_route  ``flow/global_route.tcl`` ``global_route.odb``   global routes, repair, antenna diodes
-   detail_route  ``flow/detail_route.tcl`` ``route.odb``          detailed routes, antenna rounds
+   global_route  ``flow/global_route.tcl`` ``global_route.odb``   global routes, repair
+   detail_route  ``flow/detail_route.tcl`` ``route.odb``          detailed routes, antenna diodes
    eco           ``flow/eco.tcl``          ``eco.odb``            repair on extracted parasitics
    final         ``flow/finish.tcl``       ``final.odb``          fill, netlist, DEF, SDC, abstract, picture
    gds           ``flow/stream.py``        ``final.gds``          stream-out with the kit's cell layouts
@@ -132,26 +132,38 @@ Shift hold
 Routing
 -------
 
-Signals and clocks route on met1 to met5. The global router keeps back 45%,
-35%, 20%, 15% and 15% of the tracks on met1 to met5, for cell pins and their
-vias on the lower layers and for the supply straps on met4 and met5. On the
-trial database the detailed router's first iterations left over 20,000
-markers, two thirds of them met1 shorts, and cleared them all by the tenth.
-Keeping back 60% and 45% of met1 and met2 instead made the global route
-overflow at the SRAM rows on the full design. After the
-first global route, slew and capacitance are repaired on routed parasitics,
-then setup and hold, each followed by legalization and an incremental route.
-Antenna diodes (diode_2) are then added with a ratio margin of 30%, since the
-detailed routes come out longer than the global ones. The detailed router runs
-with a fixed seed, and up to three rounds of diode repair and rerouting follow
-for nets that still break the antenna rule.
+Signals route on met1 to met5 and clock nets on met3 to met5. With clock nets
+allowed down to met1, the trunk hops of about 700 um were routed on the lower
+layers and the latest clk_core register arrived 3.954 ns after the port at the
+slow corner on global-route parasitics, against 3.570 ns with met3 to met5
+(``runs/07``). The global router keeps back 45%, 35%, 20%, 15% and 15% of the
+tracks on met1 to met5, for cell pins and their vias on the lower layers and
+for the supply straps on met4 and met5. On the trial database the detailed
+router's first iterations left over 20,000 markers, two thirds of them met1
+shorts, and cleared them all by the tenth. Keeping back 60% and 45% of met1 and
+met2 instead made the global route overflow at the SRAM rows on the full
+design.
+
+After the first global route, slew and capacitance are repaired, then setup and
+hold, each followed by legalization and one incremental route of the changed
+nets. The repairs read placement parasitics. On global-route parasitics every
+repair rerouted its nets at once, and with overflow left each reroute searched
+the whole grid, so repair_design had not finished a pass after 45 minutes.
+
+Antenna diodes (diode_2) are added only on the routed wires. The detailed
+router runs with a fixed seed, and up to three rounds of diode repair with a
+ratio margin of 30% and rerouting follow for nets that break the antenna rule.
+Diode repair at global route is kept as a setting (``GRT_ANTENNA_ITERATIONS``)
+but set to 0, since with overflow left it stayed in the router's maze rerouting
+for over an hour in two runs (``runs/06``, ``runs/07``).
 
 Timing ECO
 ----------
 
 ``flow/eco.tcl`` extracts the routed wires with the platform's rules and
 counts setup endpoints below 0 and hold endpoints below 20 ps, at both
-corners. Where there are any, it repairs them, legalizes, removes the wires of
+corners. Where there are any, it repairs slew and capacitance, then setup and
+hold, legalizes, removes the wires of
 every net of a new, moved or resized cell, and routes those nets again, for up
 to two rounds.
 
