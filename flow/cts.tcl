@@ -561,6 +561,59 @@ for {set step 1} {$step <= $::env(CTS_BALANCE_STEPS)} {incr step} {
 }
 detailed_placement
 
+# Pad the roots of clk_smp and clk_ts (review finding R7)
+# In shift one tester clock drives all four ports, and the port registers of
+# every tree are timed against one window. The small trees of clk_smp and
+# clk_ts reach their registers 0.7 and 2.3 ns before the clk_core mean at the
+# slow corner (runs/07). Each of these roots gets clock buffers beside its
+# port, one at a time, until its mean register arrival lies within
+# CTS_PORT_PAD_TARGET of the clk_core mean, or until one more buffer would
+# take its latest register past CTS_PORT_PAD_CEILING, which keeps room under
+# the 3.0 ns insertion limit for the routed wires.
+proc latest_register_arrival {clock} {
+  set latest 0.0
+  foreach arrival [dict values [register_arrivals $clock]] {
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+set core_mean [mean_clock_arrival clk_core slow]
+foreach clock $::env(CTS_PORT_PAD_CLOCKS) {
+  set rect [[$block findBTerm $clock] getBBox]
+  set x [microns [expr {([$rect xMin] + [$rect xMax]) / 2}]]
+  set y [microns [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+  # Step inwards from the port's edge
+  set die [$block getDieArea]
+  if {[$rect xMin] <= [$die xMin]} {
+    set x [expr {$x + 20}]
+  } elseif {[$rect xMax] >= [$die xMax]} {
+    set x [expr {$x - 20}]
+  } elseif {[$rect yMin] <= [$die yMin]} {
+    set y [expr {$y + 20}]
+  } else {
+    set y [expr {$y - 20}]
+  }
+  set step_delay 0.0
+  for {set step 1} {$step <= $::env(CTS_PORT_PAD_STEPS)} {incr step} {
+    set mean [mean_clock_arrival $clock slow]
+    set latest [latest_register_arrival $clock]
+    puts [format "cts: %s pad %d, mean %.3f ns, latest %.3f ns, clk_core mean %.3f ns" \
+      $clock [expr {$step - 1}] $mean $latest $core_mean]
+    if {$mean >= $core_mean - $::env(CTS_PORT_PAD_TARGET)} {
+      break
+    }
+    if {$latest + $step_delay > $::env(CTS_PORT_PAD_CEILING)} {
+      break
+    }
+    set name ${clock}_port_pad_$step
+    insert_buffer -net [get_nets $clock] -buffer_cell $::env(CTS_PORT_PAD_BUFFER) \
+      -location [list $x $y] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set step_delay [expr {[latest_register_arrival $clock] - $latest}]
+  }
+}
+detailed_placement
+
 # Read the constraints again on the final trees
 read_built_timing
 unset_case_analysis [get_ports {scan_en test_mode}]

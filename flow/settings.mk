@@ -169,6 +169,13 @@ CTS_GATE_FLAT ?= 64
 CTS_BALANCE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_BALANCE_TOLERANCE ?= 0.05
 CTS_BALANCE_STEPS ?= 12
+# Roots of the small trees are padded towards the clk_core mean at the slow
+# corner (review finding R7), keeping their latest register below the ceiling.
+CTS_PORT_PAD_CLOCKS ?= clk_smp clk_ts
+CTS_PORT_PAD_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+CTS_PORT_PAD_TARGET ?= 0.5
+CTS_PORT_PAD_CEILING ?= 2.8
+CTS_PORT_PAD_STEPS ?= 16
 # Leaves more than this far ahead of their tree's latest register are delayed,
 # for up to this many rounds of one buffer each.
 CTS_SKEW_TARGET ?= 0.4
