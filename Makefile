@@ -36,7 +36,7 @@ SYNTH_HASH := $(call hash,$(SYNTH_RTL) flow/synth.tcl $(SYNTH_ABC_SCRIPT),$(KIT_
 FLOORPLAN_HASH := $(call hash,flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(call stage_vars,FLOOR) SYNTH_TIE $(SYNTH_HASH))
 PDN_HASH := $(call hash,flow/pdn.tcl,$(call stage_vars,PDN) $(FLOORPLAN_HASH))
 SCAN_HASH := $(call hash,flow/scan_swap.tcl,$(PDN_HASH))
-GLOBAL_HASH := $(call hash,flow/global_place.tcl flow/scan_stitch.tcl,$(call stage_vars,SCAN) $(call stage_vars,PLACE) $(SCAN_HASH) $(SDC_HASH))
+GLOBAL_HASH := $(call hash,flow/global_place.tcl flow/scan_stitch.tcl $(filter-out flow/global_place.tcl,$(GLOBAL_SCRIPT)),$(call stage_vars,SCAN) $(call stage_vars,PLACE) $(SCAN_HASH) $(SDC_HASH))
 PLACE_HASH := $(call hash,flow/detail_place.tcl flow/timing_report.tcl,$(GLOBAL_HASH))
 CTS_HASH := $(call hash,flow/cts.tcl,FAST_LIB $(call stage_vars,CTS) $(PLACE_HASH))
 SHIFT_HASH := $(call hash,flow/shift_hold.tcl,SHIFT_SDC $(CTS_HASH))
@@ -108,7 +108,7 @@ $(STAMPS)/scan-$(SCAN_HASH): | $(STAMPS)/pdn-$(PDN_HASH)
 	$(call run,scan,$(OPENROAD) flow/scan_swap.tcl,$(SCAN_HASH))
 
 $(STAMPS)/global-$(GLOBAL_HASH): | $(STAMPS)/scan-$(SCAN_HASH) $(STAMPS)/sdc-$(SDC_HASH)
-	$(call run,global,$(OPENROAD) flow/global_place.tcl,$(GLOBAL_HASH))
+	$(call run,global,$(OPENROAD) $(GLOBAL_SCRIPT),$(GLOBAL_HASH))
 
 $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global-$(GLOBAL_HASH)
 	$(call run,place,$(OPENROAD) flow/detail_place.tcl,$(PLACE_HASH))
@@ -212,7 +212,9 @@ check_global:
 # The model, the bench checks, the flow through detailed placement, the early
 # sign-off run on the placed database and the floorplan and scan targets. The
 # flow goes one stage past global placement, because macro halos hold only
-# once cells are legalized.
+# once cells are legalized. Global placement runs without timing weights here
+# (flow/ci_global_place.tcl): with them it took about two hours of the three
+# that CI has, and no CI check judges slack.
 ci:
 	@echo "ci: model self-checks"
 	python3 model/test_model.py
@@ -220,7 +222,7 @@ ci:
 	@echo "ci: sign-off of sources and bench"
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff_sources
 	@echo "ci: flow through placement"
-	$(MAKE) place
+	$(MAKE) place GLOBAL_SCRIPT=flow/ci_global_place.tcl
 	$(MAKE) check_global
 	@echo "ci: early sign-off on the placed database"
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out $(BUILD_DIR)/signoff_early

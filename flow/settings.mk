@@ -115,6 +115,8 @@ SCAN_COLUMN ?= 40
 # Target density of the global placer; with 45% utilization counted with the
 # macros, the cells alone would spread over the whole core.
 PLACE_DENSITY ?= 0.55
+# The global placement script; CI names flow/ci_global_place.tcl
+GLOBAL_SCRIPT ?= flow/global_place.tcl
 # On-chip variation at placement, 10% on the SRAMs, which have a typical view only.
 PLACE_OCV ?= 0.05
 PLACE_MACRO_OCV ?= 0.10
