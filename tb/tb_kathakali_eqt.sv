@@ -3454,6 +3454,29 @@ module tb_kathakali_eqt;
   // Test mode, then all four resets
   // ---------------------------------------------------------------------------------------------
 
+  // The stitched chains hold about 1,400 flops and the RTL's none, so 2,048 cycles of one value
+  // fill every chain in both.
+  localparam int SCAN_FLUSH = 2048;
+  localparam int SCAN_WATCH = 64;
+
+  // Shift one value into every chain and check that scan_out shows it
+  task automatic scan_flush(input logic [7:0] fill);
+    int wrong;
+    wrong = 0;
+    for (int cycle = 0; cycle < SCAN_FLUSH + SCAN_WATCH; cycle++) begin
+      @(posedge clk_scan_gen);
+      #(DRIVE);
+      scan_in = fill;
+      @(negedge clk_scan_gen);
+      if (cycle >= SCAN_FLUSH && scan_out !== fill) begin
+        if (wrong == 0)
+          error($sformatf("scan_out %h after %0d shift cycles of scan_in %h", scan_out, cycle + 1, fill));
+        wrong++;
+      end
+    end
+    progress($sformatf("scan flush %h: scan_out wrong in %0d of the last %0d cycles", fill, wrong, SCAN_WATCH));
+  endtask
+
   task automatic test_testmode();
     watchdog_us = 1500.0;
     bench_setup();
@@ -3473,6 +3496,8 @@ module tb_kathakali_eqt;
       #(DRIVE);
       scan_in = 8'(random32());
     end
+    scan_flush(8'h55);
+    scan_flush(8'hAA);
     scan_en = 0;
     wait_core(4);
     scan_clocking = 0;
