@@ -70,3 +70,18 @@ Three survivors remain, with the reason for each:
 - ``report_unit.v:382``: the frame-end wait becomes 6 cycles instead of 12, and everything the
   report reads first has arrived by then. The wait is longer than it needs to be; no legal input
   shows the difference at the ports.
+
+Later run on 9715687's RTL
+--------------------------
+
+The test-mode run now shifts 2,048 cycles of 55 and then of AA into all eight chains and checks
+scan_out for 64 cycles after each. The flush is longer than any stitched chain (about 1,400
+flops), so the check holds on the RTL and on the stitched netlist alike; it has been run on the
+RTL only. It failed on a copy of the RTL with ``scan_in | 8'h02`` (``scan_out 57 after 2049
+shift cycles of scan_in 55``) and kills the ``kathakali_eqt.v:91`` survivor.
+
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` then caught 28 of 30 (93.3%) over
+all modules and 20 of 20 in control logic, with the bench and coverage passing. The slicer and
+frame-end wait survivors stay, for the reasons above and in ``tb/README.rst``. A frame-end wait
+of 6 cycles differs from the design only when two frames end within about 12 cycles, which the
+plan's frame spacing rules out.

@@ -36,7 +36,7 @@ signoff run on a7a57c4.
 | cells as placed | about 38,000 (plan estimate) | about 100,000 | runs/06 |
 | synthesized cells | <= 114,000 (1.5 x 76,000) | 86,878 | runs/06 |
 | RTL coverage | >= 90% lines and branches | passes (signoff coverage) | signoff on a7a57c4 |
-| mutants | >= 85% of 30, >= 70% of 20 control | passes (27 of 30, 20 of 20) | signoff on a7a57c4 |
+| mutants | >= 85% of 30, >= 70% of 20 control | passes (28 of 30, 20 of 20) | signoff --only sources on 9715687 RTL with the bench of 509b0ca (`runs/03`) |
 
 ## What is closed and what is open
 
