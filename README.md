@@ -77,7 +77,8 @@ Open, each also in `signoff/pending`:
 - The global route leaves 85 overflowed edges, in the passage beside report_ram1 over the west
   coefficient bank and in the south channel beside lane 0 (`runs/07`). Moving the report SRAMs
   to the south row cleared both in a trial, but changes the planned floorplan.
-- Global placement takes about an hour, so `make ci` takes over an hour against its 20-minute aim.
+- Timing-weighted global placement takes one to two hours on the full design (3,664 s in run 06,
+  7,400 s in run 07). CI therefore places without timing weights.
 
 ## RTL freeze
 
@@ -102,7 +103,7 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the model's self-checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the model's self-checks, the flow through detailed placement (global placement without timing weights, `flow/ci_global_place.tcl`), `signoff run --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and the slow-corner timing report |
 | `make gds` | every stage on to the routed, filled database and `final.gds` |
 | `make signoff` | every stage, the whole sign-off run, then `make own_checks` |
