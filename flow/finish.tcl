@@ -11,6 +11,25 @@ check_placement -verbose
 # Connect every cell, taps and fill included, to the supplies
 global_connect
 
+# Keep net and instance names apart
+# Verilog puts nets and instances in one name space, and the designed trunks
+# name a buffer and the net that it drives alike (clk_core_gate_e1), which
+# the readers of the final netlist refuse. Such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 save_stage final
 write_def $build/final.def
 write_verilog $build/final.v
