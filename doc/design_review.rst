@@ -61,16 +61,21 @@ are recorded in ``runs/``.
      - floorplan check (read registers in the edge channels); global route of ``runs/06``: 119
        overflowed edges, some in the south channel beside lane 0's pins, and 85 with the trunks
        of ``runs/07``; the channel study there traces them to the passage beside report_ram1
-       and the south channel at x 1800 to 2000 um (open); sign-off electrical check (open)
+       and the south channel at x 1800 to 2000 um; the routed pass of ``runs/08`` (placed
+       without timing weights): 650 edges, with a coef_bank0 read-register net taken over the
+       bank on met5 (open); sign-off electrical check of ``runs/08``: SRAM output pins up to
+       32.45 fF at tt against 27.56 fF (coef_bank0 dout0[7], map_ram dout1[19]) (open)
    * - R7
      - In shift, registers on the small clk_smp and clk_ts trees arrive 1.5 to 2 ns before the mean,
        outside the port-skew window of 1.2 ns.
      - serious
      - Pad the clk_smp and clk_ts roots to within 0.5 ns of clk_core; chains start and end on
        clk_core or clk_fab registers.
-     - own clock report in shift (``scripts/clock_report.tcl``); the roots are not padded yet:
-       with the trunks of ``runs/07`` clk_core has a mean of 3.09 ns at ss, clk_smp 2.32 ns and
-       clk_ts 0.77 ns (open); sign-off clocks check in shift (open)
+     - root padding in the clock-tree stage (``flow/cts.tcl``): in ``runs/08`` clk_ts went from a
+       mean of 0.781 to 2.540 ns at ss (9 pads) and clk_smp from 2.154 to 2.538 ns (2 pads),
+       against 3.000 ns for clk_core; sign-off clocks check of ``runs/08`` in shift: port skew
+       passes at tt and ff, and at ss misses by one register, u_ahb/read_select[0] on clk_fab
+       (1.311 ns against 1.2), not a clk_smp or clk_ts register (open)
    * - R8
      - A zero-wait SRAM read or a clk_core register on an AHB port cannot meet the 11.0 ns budget.
      - serious
@@ -80,7 +85,7 @@ are recorded in ``runs/``.
      - Rounded periods and uncertainties in the lock were looser than the exact figures.
      - serious
      - The lock and the constraints use the exact figures.
-     - sign-off sdc check in every CI run of early (passes)
+     - sign-off sdc check in every CI run of early, and in the whole run of ``runs/08`` (passes)
    * - R10
      - FIFO overflow was undefined while the valid-only FFT port keeps sending.
      - medium
@@ -112,24 +117,32 @@ are recorded in ``runs/``.
      - Three-stage complex multiply and two-stage LMS product, output latency 9.
      - placed slow-corner timing: met on every clock after the estimator fix (``runs/02``,
        ``runs/04``, ``runs/06``); after the clock tree -1.21 ns on port paths (``runs/06``);
-       sign-off slack (open)
+       sign-off slack of ``runs/08``, placed without timing weights: -2.908 ns at ss on a
+       classifier path whose wire buffer on a detoured net takes 3.49 ns, not a multiplier
+       or LMS stage (open)
    * - R15
      - The band between two full macro rows is too small for a lane with its coefficient unit.
      - medium
      - No macro row stands over the centre, so the lanes extend north.
      - floorplan check and the placed picture (``runs/04``); global route of ``runs/06``:
-       overflow between the report SRAMs and the west coefficient bank (open)
+       overflow between the report SRAMs and the west coefficient bank; the placed and routed
+       pictures of ``runs/08`` and its sign-off placement check (passes); the overflow stays
+       (650 edges in ``runs/08``) (open)
    * - R16
      - The SRAMs' 0.04 ns address and mask slew limit is met by no cell.
      - medium
      - The pins are listed under the sign-off macro-pin entries, with a run-time Liberty copy and
        a driver at each pin.
-     - sign-off electrical check (open); the macro-pin entries passed the sdc check of early
+     - the macro-pin entries passed the sdc check of early and of ``runs/08``; sign-off
+       electrical check of ``runs/08``: 192 listed macro pins held to the SDC's limits, and
+       the check fails on 7,677 pins at ss, worst on wire buffers of the detoured nets; the
+       SRAM address-pin figures were not read out of it (open)
    * - R17
      - With every strap as a supply pin, the IR drop reads under 1% and shows nothing.
      - medium
      - The supply enters at the strap ends on all four edges, which the sign-off feed points give.
-     - sign-off ir check (open)
+     - sign-off ir check of ``runs/08``, fed at the 246 VPWR and 250 VGND points of the strap
+       ends: 0.64% and 0.61% at 162 mW (passes; an estimate, with typical-only SRAM power)
    * - R18
      - The modem table's frequency offset and pre-equalizer summary had no source.
      - low
@@ -156,7 +169,8 @@ are recorded in ``runs/``.
        3.236 ns (clk_core) and 3.294 ns (clk_fab) at ss, skew 0.385 and 0.439 ns, with
        placement parasitics after the tree (the stock tree of ``runs/06``: 7.361 ns), but
        3.954 ns and 1.386 ns of spread on global-route parasitics, with the trunk hops on low
-       layers (open)
+       layers; routed and extracted in ``runs/08``: clk_core 4.071 ns at ss, 2.548 ns at tt and
+       1.926 ns at ff (open at ss)
    * - R22
      - Demapper pin locations were inconsistent.
      - low

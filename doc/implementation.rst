@@ -165,13 +165,20 @@ counts setup endpoints below 0 and hold endpoints below 20 ps, at both
 corners. Where there are any, it repairs slew and capacitance, then setup and
 hold, legalizes, removes the wires of
 every net of a new, moved or resized cell, and routes those nets again, for up
-to two rounds.
+to two rounds. On the full design in ``runs/08``, one round with 574 setup endpoints
+below 0 touched 7,066 nets, and their detailed route had 15,632 violations
+left after 50 minutes: the stage serves the last few endpoints of a nearly
+closed route, not a route that misses by 2 ns. Likewise the first antenna round
+after the detailed route of that pass (776 nets, 3,290 diodes) rerouted for
+over an hour.
 
 Fill and hand-off views
 -----------------------
 
 ``flow/finish.tcl`` fills the empty sites with fill_1 to fill_8, connects every
-cell to the supplies, and writes the final database, DEF, netlist (with and
+cell to the supplies, gives a ``_net`` suffix to any net named like an
+instance (the designed trunks name a buffer and its output net alike, which
+Verilog readers refuse), and writes the final database, DEF, netlist (with and
 without supply pins), SDC and an abstract LEF. ``flow/stream.py`` reads the
 DEF with the LEF files named in full and replaces every cell's view with the
 kit's own layout of the standard cells and SRAMs, so that the decks compare

@@ -79,3 +79,12 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 85
      - not run
      - 1,903 clock cells, 103 + 278 hold cells
+   * - ``08_routed_pass.rst``
+     - ebc0931 RTL, flow a0568e6 (placed without timing weights, no antenna rounds, no ECO round)
+     - GDS and whole sign-off run
+     - -2.908 (sign-off, ss)
+     - -339.3 (555 endpoints)
+     - -0.653 ns at ss, -0.296 ns at ff (sign-off)
+     - 650
+     - 39 routing markers, 8 shorts; 1 m5.2 in sign-off DRC
+     - about 100,000 cells, 48.95% with macros
