@@ -110,3 +110,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_throughput_mbins"
 min = 163.8
+
+# Outline fixed at RTL freeze: 5721.48 x 1145.12 um (5:1) from 45% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 6551781.2
