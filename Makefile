@@ -35,7 +35,7 @@ SDC_HASH := $(call hash,$(SDC_SOURCES),FLOW_SDC)
 SYNTH_HASH := $(call hash,$(SYNTH_RTL) flow/synth.tcl $(SYNTH_ABC_SCRIPT),$(KIT_VARS) $(call stage_vars,SYNTH) $(VIEWS_HASH))
 FLOORPLAN_HASH := $(call hash,flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(call stage_vars,FLOOR) SYNTH_TIE $(SYNTH_HASH))
 PDN_HASH := $(call hash,flow/pdn.tcl,$(call stage_vars,PDN) $(FLOORPLAN_HASH))
-SCAN_HASH := $(call hash,flow/scan_swap.tcl,$(PDN_HASH))
+SCAN_HASH := $(call hash,flow/scan_swap.tcl,$(call stage_vars,SCAN_EN) $(PDN_HASH))
 GLOBAL_HASH := $(call hash,flow/global_place.tcl flow/scan_stitch.tcl $(filter-out flow/global_place.tcl,$(GLOBAL_SCRIPT)),$(call stage_vars,SCAN) $(call stage_vars,PLACE) $(SCAN_HASH) $(SDC_HASH))
 PLACE_HASH := $(call hash,flow/detail_place.tcl flow/timing_report.tcl,$(GLOBAL_HASH))
 CTS_HASH := $(call hash,flow/cts.tcl,FAST_LIB $(call stage_vars,CTS) $(PLACE_HASH))
@@ -209,25 +209,26 @@ check_global:
 	$(OPENROAD) scripts/check_global.tcl
 
 # Continuous integration
-# The model, the bench checks, the flow through detailed placement, the early
-# sign-off run on the placed database and the floorplan and scan targets. The
-# flow goes one stage past global placement, because macro halos hold only
-# once cells are legalized. Global placement runs without timing weights here
-# (flow/ci_global_place.tcl): with them it took about two hours of the three
-# that CI has, and no CI check judges slack.
+# The model, the bench checks, the flow through global placement, the early
+# sign-off run on the legalized database and the floorplan and scan targets.
+# Cells are legalized without repair (flow/ci_legalize.tcl), because macro
+# halos hold only once cells sit on sites. Global placement runs without
+# timing weights here (flow/ci_global_place.tcl), since no CI check judges
+# slack.
 ci:
 	@echo "ci: model self-checks"
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	@echo "ci: sign-off of sources and bench"
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff_sources
-	@echo "ci: flow through placement"
-	$(MAKE) place GLOBAL_SCRIPT=flow/ci_global_place.tcl
+	@echo "ci: flow through global placement"
+	$(MAKE) global_place GLOBAL_SCRIPT=flow/ci_global_place.tcl
 	$(MAKE) check_global
-	@echo "ci: early sign-off on the placed database"
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb -j $(THREADS) --out $(BUILD_DIR)/signoff_early
+	$(OPENROAD) flow/ci_legalize.tcl 2>&1 | tee $(LOGS)/ci_legalize.log; test $${PIPESTATUS[0]} -eq 0
+	@echo "ci: early sign-off on the legalized database"
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/ci_place.odb -j $(THREADS) --out $(BUILD_DIR)/signoff_early
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan CHECK_DB=$(BUILD_DIR)/ci_place.odb
 
 # Run any OpenROAD script with the flow settings (make tcl SCRIPT=file.tcl)
 tcl:

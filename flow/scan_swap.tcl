@@ -48,9 +48,40 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SCE] connect $scan_en
   incr swapped
 }
-global_connect
-
 puts "scan: $swapped flops swapped for scan flops"
+
+# Split the scan enable into a buffer tree
+# A single net to every scan flop made each flop resize in placement repair
+# estimate that net's Steiner tree again, which took seconds every time.
+# Leaves take flops in name order, so that a leaf serves one unit, and levels
+# are added until the port drives at most SCAN_EN_FANOUT loads.
+set fanout $::env(SCAN_EN_FANOUT)
+set buffer [$db findMaster $::env(SCAN_EN_BUFFER)]
+set loads {}
+foreach iterm [$scan_en getITerms] {
+  lappend loads [list [[$iterm getInst] getName] $iterm]
+}
+set level 0
+while {[llength $loads] > $fanout} {
+  set loads [lsort -dictionary -index 0 $loads]
+  set inputs {}
+  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+    set name scan_en_buffer_${level}_[expr {$first / $fanout}]
+    set inst [odb::dbInst_create $block $buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] {
+      [lindex $load 1] disconnect
+      [lindex $load 1] connect $net
+    }
+    [$inst findITerm X] connect $net
+    [$inst findITerm A] connect $scan_en
+    lappend inputs [list $name [$inst findITerm A]]
+  }
+  puts "scan: scan enable level $level of [llength $inputs] buffers"
+  set loads $inputs
+  incr level
+}
+global_connect
 if {[llength $kept] > 0} {
   error "scan: no scan twin for [join $kept {, }]"
 }

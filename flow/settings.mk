@@ -48,9 +48,10 @@ SYNTH_PERIOD_PS ?= 12207
 SYNTH_ADDER_MAP ?=
 # Booth multipliers, 8,000 cells fewer than without at the first synthesis.
 SYNTH_BOOTH ?= 1
-# Delay-driven ABC mapping with gate sizing, in place of the built-in script,
-# whose maj3 chains missed clk_core by 6.4 ns.
-SYNTH_ABC_SCRIPT ?= flow/abc_delay.script
+# ABC maps with its cut-based mapper (&nf) and recovers area under the
+# clk_core target: 52,833 cells against 86,878 with the delay-only map, whose
+# small gates doubled the cell count (runs/09).
+SYNTH_ABC_SCRIPT ?= flow/abc_area.script
 # ABC's input drive and output load, those of a typical internal net.
 SYNTH_ABC_DRIVER ?= sky130_fd_sc_hd__buf_2
 SYNTH_ABC_LOAD_FF ?= 5
@@ -59,7 +60,7 @@ SYNTH_TIE ?= sky130_fd_sc_hd__conb_1
 # Floorplan
 # The outline is computed from the netlist until RTL freeze. To freeze it,
 # set FLOOR_DIE to the width and height that floorplan.log reports.
-FLOOR_DIE ?=
+FLOOR_DIE ?= 5721.48 1145.12
 FLOOR_UTILIZATION ?= 45
 FLOOR_ASPECT ?= 5
 # Core margin, 22 sites by 4 rows, leaves room for the pins and the strap ends.
@@ -106,6 +107,10 @@ PDN_TAP_DISTANCE ?= 13
 # Scan
 SCAN_CHAINS ?= 8
 SCAN_LOCKUP_CELL ?= sky130_fd_sc_hd__dlxtn_1
+# The scan enable reaches the flops through a tree of buffers with this many
+# loads each, built at the swap.
+SCAN_EN_BUFFER ?= sky130_fd_sc_hd__buf_4
+SCAN_EN_FANOUT ?= 48
 # Chain ends must lie within this distance of the west core edge.
 SCAN_WEST_REACH ?= 600
 # Column width of the serpentine order inside one domain's run.

@@ -43,15 +43,25 @@ foreach pattern $::env(DONT_USE) {
 dfflibmap -liberty $slow_lib {*}$dont_use
 opt
 
-# Map logic for delay at the slow corner
+# Map logic for area under the clk_core delay target at the slow corner
 set constraints $build/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell $::env(SYNTH_ABC_DRIVER)"
 puts $channel "set_load $::env(SYNTH_ABC_LOAD_FF)"
 close $channel
+# Pass the script inline, since Yosys puts the delay target in place of {D}
+# only in an inline script, not in a sourced file.
 set script {}
 if {$::env(SYNTH_ABC_SCRIPT) ne ""} {
-  set script [list -script $::env(SYNTH_ABC_SCRIPT)]
+  set channel [open $::env(SYNTH_ABC_SCRIPT) r]
+  set commands {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend commands [string map {" " ","} [string trim $line]]
+    }
+  }
+  close $channel
+  set script [list -script "+[join $commands {;}]"]
 }
 abc {*}$script -liberty $slow_lib {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD_PS)
 
