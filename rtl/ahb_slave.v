@@ -51,10 +51,13 @@ module ahb_slave (
     output reg  [8:0]   sram_address1,
     input  wire [287:0] sram_read1,
 
-    // SRAM port 0, on clk_core, for collisions
-    input  wire [8:0]   sram_csb0,
-    input  wire [8:0]   sram_web0,
-    input  wire [80:0]  sram_address0
+    // SRAM port 0 writes, on clk_core, for collisions: coefficient banks 0 to 3, modem table, map,
+    // report halves 0 and 1
+    input  wire [7:0]   sram_write0,
+    input  wire [35:0]  coef_address0,
+    input  wire [8:0]   modem_address0,
+    input  wire [7:0]   map_address0,
+    input  wire [7:0]   report_address0
 );
 
     localparam STATE_IDLE = 3'd0;
@@ -102,21 +105,55 @@ module ahb_slave (
     // A modem low-word read takes the high word in the same SRAM cycle
     wire [8:0] chip_select_now = read_select_now | {3'b000, in_modem, 5'b00000};
 
-    // Compare each macro's port 0 write with the port 1 read
-    reg  [2:0] state;
-    wire [8:0] address_match;
+    // Copy the port 0 writes as the macros latch them
+    reg  [7:0]  port0_write;
+    reg  [35:0] port0_coef_address;
+    reg  [8:0]  port0_modem_address;
+    reg  [7:0]  port0_map_address;
+    reg  [7:0]  port0_report_address;
 
-    genvar macro;
+    always @(posedge clk_core) begin
+        port0_write <= sram_write0;
+        port0_coef_address <= coef_address0;
+        port0_modem_address <= modem_address0;
+        port0_map_address <= map_address0;
+        port0_report_address <= report_address0;
+    end
+
+    // Compare the copied writes with the port 1 read
+    // A read latched at a clk_fab edge uses the array in the low half of that clk_fab cycle. The
+    // writes latched at the same edge and at the clk_core edge after it can meet it there, so the
+    // check at the next clk_fab edge covers both: the later one directly, the earlier one
+    // through hit_last.
+    reg  [2:0] state;
+    reg  [8:0] read_select;
+    reg        hit_last;
+    wire [7:0] read_target = {read_select[8:6], read_select[4:0]};
+    wire [7:0] address_match;
+
+    genvar bank;
     generate
-        for (macro = 0; macro < 9; macro = macro + 1) begin : compare
-            assign address_match[macro] = (sram_address0[9*macro +: 9] == sram_address1);
+        for (bank = 0; bank < 4; bank = bank + 1) begin : compare
+            assign address_match[bank] = (port0_coef_address[9*bank +: 9] == sram_address1);
         end
     endgenerate
 
-    wire collision = |(~sram_csb0 & ~sram_web0 & ~sram_csb1 & address_match);
+    assign address_match[4] = (port0_modem_address == sram_address1);
+    assign address_match[5] = (port0_map_address == sram_address1[7:0]);
+    assign address_match[6] = (port0_report_address == sram_address1[7:0]);
+    assign address_match[7] = address_match[6];
+
+    wire hit_now = |(read_target & port0_write & address_match);
+
+    always @(posedge clk_core) begin
+        hit_last <= hit_now;
+    end
+
+    wire collision = hit_now | hit_last;
     wire start_read = (state == STATE_IDLE) & transfer & ~bad & memory_read;
 
     // Port 1 controls
+    // The select stays low for a second read, which replaces the first when that one collides.
     always @(posedge clk_fab) begin
         if (!fab_reset_n) begin
             sram_csb1 <= 9'h1FF;
@@ -124,7 +161,7 @@ module ahb_slave (
         end else if (start_read) begin
             sram_csb1 <= ~chip_select_now;
             sram_address1 <= macro_address;
-        end else if ((state == STATE_CAPTURE) & collision) begin
+        end else if ((state == STATE_CAPTURE) | ((state == STATE_DATA) & collision)) begin
             sram_csb1 <= sram_csb1;
         end else begin
             sram_csb1 <= 9'h1FF;
@@ -132,7 +169,6 @@ module ahb_slave (
     end
 
     // One read bus from the nine read registers
-    reg  [8:0]  read_select;
     reg  [31:0] read_bus;
     integer     bus_macro;
 
@@ -269,15 +305,15 @@ module ahb_slave (
                     ahb_hrdata <= register_value;
                 end
 
-                // Repeat the capture while port 0 writes the same word
                 STATE_CAPTURE: begin
-                    if (!collision) begin
-                        state <= STATE_DATA;
-                    end
+                    state <= STATE_DATA;
                 end
 
+                // Take the next read while port 0 writes the same word
                 STATE_DATA: begin
-                    state <= STATE_BUS;
+                    if (!collision) begin
+                        state <= STATE_BUS;
+                    end
                 end
 
                 default: begin

@@ -592,10 +592,10 @@ module kathakali_eqt #(
     wire [8:0]   sram_csb1;
     wire [8:0]   sram_address1;
     wire [287:0] sram_read1;
-    wire [8:0]   sram_csb0 = {report_csb[1], report_csb[0], map_csb, modem_csb, modem_csb, coef_csb};
-    wire [8:0]   sram_web0 = {report_web, report_web, map_web, 1'b0, 1'b0, coef_web};
-    wire [80:0]  sram_address0 = {1'b0, report_address, 1'b0, report_address, 1'b0, map_address,
-                                  modem_address, modem_address, coef_address};
+
+    // Port 0 writes, in the order coefficient banks 0 to 3, modem table, map, report halves 0 and 1
+    wire [7:0]   sram_write0 = {~report_csb & {2{~report_web}}, ~map_csb & ~map_web, ~modem_csb,
+                                ~coef_csb & ~coef_web};
 
     // AHB slave
     ahb_slave u_ahb (
@@ -640,9 +640,11 @@ module kathakali_eqt #(
         .sram_csb1          (sram_csb1),
         .sram_address1      (sram_address1),
         .sram_read1         (sram_read1),
-        .sram_csb0          (sram_csb0),
-        .sram_web0          (sram_web0),
-        .sram_address0      (sram_address0)
+        .sram_write0        (sram_write0),
+        .coef_address0      (coef_address),
+        .modem_address0     (modem_address),
+        .map_address0       (map_address),
+        .report_address0    (report_address)
     );
 
     // Coefficient banks, lane l bank b in u_coef_bank{2l+b}
