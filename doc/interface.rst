@@ -275,9 +275,11 @@ Where requests meet
    * - Lane write-back and lane read of one bank in one cycle
      - The read goes first. The write-back waits in the bank's one-entry buffer and retires in the
        next cycle without a read of that bank.
-   * - AHB read of an SRAM address that port 0 writes at the same clk_fab edge
+   * - AHB read of an SRAM address that port 0 writes at the first clk_fab edge of the read's data
+       phase, or at the clk_core edge after it
      - The read's data is discarded and the read is repeated at the next clk_fab edge, adding one
-       wait state. The read returns the new value.
+       wait state. The read returns the new value. Each write therefore meets the reads of exactly
+       one clk_fab edge. The timing is worked out in :doc:`plan` (AHB slave).
    * - AHB read of a modem entry during its update
      - The low-word read and the kept high word come from one SRAM read cycle, so both words are
        from one update, before or after it.

@@ -670,6 +670,48 @@ The AHB slave owns port 1 of every SRAM through one read register per macro, and
 in :doc:`interface`. Configuration registers are on clk_fab and are read directly by clk_core
 logic. Status and counters are on clk_core and read directly by clk_fab logic.
 
+A memory read is checked against the port-0 writes of the macros that it reads. Each SRAM latches
+both ports at rising edges and uses the array in the low half of the port's clock. Port 0 writes
+from the falling edge of clk_core to the next rising edge, and port 1 reads in the low half of
+clk_fab, with its data after the falling edge. The table counts clk_core edges from the clk_fab
+edge that ends the address phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core edge
+     - Port 1
+     - Port 0 write of the same address
+     - AHB slave
+   * - 0 (clk_fab)
+     -
+     -
+     - Port-1 select and address registered
+   * - 2 (clk_fab)
+     - First read latched
+     - Latched here, it writes from 2.5 to 3 and ends as the read starts
+     - Copies of the port-0 write strobes and addresses loaded (at every clk_core edge)
+   * - 3
+     - First read uses the array from 3 to 4
+     - Latched here, it writes from 3.5 to 4, inside the read
+     - Compare of the copy from edge 2 registered (``hit_last``)
+   * - 4 (clk_fab)
+     - First read's data in the read register, second read latched
+     -
+     - A match from edge 2 (``hit_last``) or edge 3 (the copy itself) discards the first read, and
+       the check repeats at edge 6 for the second read and the writes of edges 4 and 5
+   * - 6 (clk_fab)
+     -
+     -
+     - Read data registered onto ahb_hrdata, ahb_hreadyout high
+
+The second read uses the array from 5 to 6, after both writes, so it returns the new value. A
+write latched at edge 1 or earlier ends before the first read starts, and one latched at edge 4
+starts half a cycle after it ends. The second read is made for every memory read and is simply
+not used when the first one meets no write. The compare starts at the clk_core copies, so the
+path from the FIFO head through the classifier's port-0 address ends within clk_core, and only
+the compare crosses into clk_fab.
+
 Size
 ----
 
