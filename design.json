@@ -93,6 +93,7 @@
       "+test=smallsym +stall=1",
       "+test=ahb",
       "+test=collide",
+      "+test=compare",
       "+test=overflow",
       "+test=resets",
       "+test=sweep +seed=1",

@@ -2733,6 +2733,271 @@ module tb_kathakali_eqt;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // AHB reads that meet a port-0 write, in every SRAM that port 0 writes
+  // ---------------------------------------------------------------------------------------------
+
+  // Each sweep moves a read over a write in 16 steps of one clk_core cycle, across eight clk_fab
+  // cycles. The reads latched at exactly one clk_fab edge meet the write, and two steps reach
+  // that edge, so a sweep over one write must see exactly two reads with the extra wait state.
+  localparam int SWEEP_STEPS = 16;
+  localparam int SWEEP_HITS = 2;
+
+  logic [31:0] poll_values [$];
+  int          poll_waits [$];
+
+  // Read one memory word every 16 clk_core cycles from a time until another
+  // The fixed spacing keeps every later read at its step after one that met a write.
+  task automatic poll_word(input logic [15:0] addr, input real from_ns, input real until_ns);
+    logic [31:0] value;
+    logic        resp;
+    int          waits;
+    real         next;
+    poll_values.delete();
+    poll_waits.delete();
+    next = from_ns;
+    while (next < until_ns) begin
+      wait_until(next);
+      ahb_single(addr, 0, 0, 3'd2, value, resp, waits);
+      if (resp !== 1'b0)
+        error($sformatf("read of %h got ERROR", addr));
+      poll_values.push_back(value);
+      poll_waits.push_back(waits);
+      next += 16.0 * core_period;
+    end
+  endtask
+
+  // Check a poll over one write and count its reads with the extra wait state
+  task automatic poll_judge(input string name, input logic [31:0] old_value, input logic [31:0] new_value,
+                            output int hits);
+    bit seen_new;
+    seen_new = 0;
+    hits = 0;
+    foreach (poll_values[n]) begin
+      if (poll_waits[n] == 4) begin
+        hits++;
+        if (poll_values[n] !== new_value)
+          error($sformatf("%s read with the extra wait state gave %h, not the new %h", name, poll_values[n],
+                          new_value));
+      end else if (poll_waits[n] != 3) begin
+        error($sformatf("%s read took %0d wait states", name, poll_waits[n]));
+      end
+      if (poll_values[n] === new_value)
+        seen_new = 1;
+      else if (poll_values[n] !== old_value)
+        error($sformatf("%s read as %h, neither %h nor %h", name, poll_values[n], old_value, new_value));
+      else if (seen_new)
+        error($sformatf("%s read as the old %h after the new %h", name, old_value, new_value));
+    end
+    if (!seen_new)
+      error($sformatf("%s never read as the new %h during the poll", name, new_value));
+  endtask
+
+  // Count the reads with the extra wait state in a poll of a word that hardware owns
+  task automatic poll_owned(input string name, output int hits);
+    hits = 0;
+    foreach (poll_waits[n]) begin
+      if (poll_waits[n] == 4)
+        hits++;
+      else if (poll_waits[n] != 3)
+        error($sformatf("%s read took %0d wait states", name, poll_waits[n]));
+    end
+  endtask
+
+  task automatic sweep_result(input string name, input int hits, input int expected);
+    progress($sformatf("%s: %0d reads with the extra wait state", name, hits));
+    if (expected > 0 && hits != expected)
+      error($sformatf("%s: %0d reads met a write in the sweep, expected %0d", name, hits, expected));
+    if (hits == 0)
+      error($sformatf("%s: no read met a write in the sweep", name));
+  endtask
+
+  // Sweep a read over the write-back of single preamble bins in each of the four banks
+  task automatic bank_compare();
+    logic [31:0] earlier [4 * SWEEP_STEPS];
+    logic [31:0] during [4 * SWEEP_STEPS];
+    int          during_waits [4 * SWEEP_STEPS];
+    int          hits [4];
+    int unsigned count;
+    begin_stage("AHB reads against write-backs in each bank");
+
+    // Subcarrier 8n + 4 + n % 4 sits in bank n % 4 and is read n / 4 steps after its bin. The
+    // bins are 120 clk_smp cycles (96 clk_core cycles) apart, so each meets the clocks alike.
+    bins_clear();
+    for (int n = 0; n < 4 * SWEEP_STEPS; n++)
+      bin_add(8 * n + 4 + n % 4, n == 0 ? 0 : 119);
+    for (int n = 0; n < 4 * SWEEP_STEPS; n++) begin
+      ahb_read(MEM_COEF + 16'(4 * bin_index[n]), read_value);
+      earlier[n] = read_value;
+    end
+    fb_count = 1;
+    burst_set(0, 0, 95, 110, 6, 1, 0);
+    count = ts_count + 20;
+    build_map(1, 1, start_for(count));
+    push_map();
+    expect_bins(1, 0, 0);
+    bins_played = 0;
+    fork
+      symbol_at(count);
+    join_none
+    mem_wait_exact = 0;
+    for (int n = 0; n < 4 * SWEEP_STEPS; n++) begin
+      logic resp;
+      wait_bins_played(n + 1);
+      wait_until(bin_time[n] + real'(12 + n / 4) * core_period);
+      ahb_single(MEM_COEF + 16'(4 * bin_index[n]), 0, 0, 3'd2, read_value, resp, read_waits);
+      during[n] = read_value;
+      during_waits[n] = read_waits;
+      if (resp !== 1'b0)
+        error("bank read got ERROR");
+    end
+    mem_wait_exact = 1;
+    lanes_drain(4000);
+
+    // Judge each read against the word before and after its write-back
+    hits = '{0, 0, 0, 0};
+    for (int n = 0; n < 4 * SWEEP_STEPS; n++) begin
+      int bank;
+      bank = 2 * bin_index[n][0] + bin_index[n][1];
+      ahb_read(MEM_COEF + 16'(4 * bin_index[n]), read_value);
+      if (during_waits[n] == 4) begin
+        hits[bank]++;
+        if (during[n] !== read_value)
+          error($sformatf("bank %0d word %0d read with the extra wait state gave %h, not the new %h", bank,
+                          bin_index[n], during[n], read_value));
+      end else if (during_waits[n] != 3) begin
+        error($sformatf("bank %0d read took %0d wait states", bank, during_waits[n]));
+      end
+      if (during[n] !== earlier[n] && during[n] !== read_value)
+        error($sformatf("bank %0d word %0d read during its write-back gave %h, neither %h nor %h", bank,
+                        bin_index[n], during[n], earlier[n], read_value));
+    end
+    for (int bank = 0; bank < 4; bank++)
+      sweep_result($sformatf("coefficient bank %0d", bank), hits[bank], SWEEP_HITS);
+  endtask
+
+  // Sweep a read of a slot's start word over the loader's write of it
+  task automatic map_compare();
+    int          hits;
+    int          poll_hits;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    begin_stage("AHB reads against map RAM writes");
+    hits = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      real first;
+
+      // rst_core_n frees every slot, so the map goes to slot 0
+      pulse_reset(0, reset_minimum(0) + 0.1);
+      wait_core(20);
+      ahb_read(MEM_MAP + 16'h4, old_value);
+      fb_count = 1;
+      burst_set(0, 0, 7, 140, 4, 1, 0);
+      build_map(1, 1, start_for(ts_count + 100000 + 37 * step));
+      @(posedge clk_fab);
+      first = $realtime + DRIVE;
+      fork
+        poll_word(MEM_MAP + 16'h4, first, first + 80.0 * core_period);
+        begin
+          wait_core(4 + step);
+          push_map();
+        end
+      join
+      wait_core(40);
+      ahb_read(MEM_MAP + 16'h4, new_value);
+      if (new_value !== map_words[1])
+        error($sformatf("map slot 0 start word reads %h, expected %h", new_value, map_words[1]));
+      poll_judge("map slot 0 start word", old_value, new_value, poll_hits);
+      hits += poll_hits;
+    end
+    sweep_result("map RAM", hits, SWEEP_HITS);
+
+    // Drop the waiting map
+    pulse_reset(0, reset_minimum(0) + 0.1);
+    wait_core(20);
+  endtask
+
+  // Sweep reads of report word 1 and of a modem entry over the writes after each frame's end
+  task automatic report_compare();
+    int unsigned base;
+    int          hits [3];
+    string       names [3];
+    begin_stage("AHB reads against report and modem-table writes");
+    names = '{"report half 0", "report half 1", "modem table"};
+    hits = '{0, 0, 0};
+    base = ts_count + 30;
+
+    // Frame t + 1 ends at frame t + 2's symbol, and its report goes to half t % 2
+    for (int t = -1; t < 3 * SWEEP_STEPS; t++) begin
+      int unsigned count;
+      int          target;
+      int          step;
+      int          poll_hits;
+      logic [15:0] addr;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      target = t >= 2 * SWEEP_STEPS ? 2 : t % 2;
+      step = t >= 2 * SWEEP_STEPS ? t - 2 * SWEEP_STEPS : t / 2;
+      addr = target == 2 ? MEM_MODEM + 16'(8 * 150) : target == 1 ? MEM_REPORT1 + 16'h4 : MEM_REPORT0 + 16'h4;
+      if (t >= 0)
+        ahb_read(addr, old_value);
+      count = base + 150 * (t + 1);
+      bins_clear();
+      bins_range(0, 15);
+      fb_count = 1;
+      burst_set(0, 0, 1, 150, 4, 1, 0);
+      build_map(1, 1, start_for(count));
+      push_map();
+      expect_bins(1, 0, 0);
+      bins_played = 0;
+      fork
+        symbol_at(count);
+      join_none
+      wait_bins_played(1);
+      if (t < 0) begin
+        while (playing)
+          @(posedge clk_smp);
+        continue;
+      end
+
+      // Poll from a step after the symbol's first bin until the writes are done
+      // Hardware owns the half until it is ready, so only the wait states of its reads are judged.
+      @(posedge clk_fab);
+      mem_wait_exact = 0;
+      poll_word(addr, $realtime + DRIVE + real'(step) * core_period, bin_time[0] + 700.0 * core_period);
+      mem_wait_exact = 1;
+      ahb_read(addr, new_value);
+      if (target == 2) begin
+        poll_judge(names[target], old_value, new_value, poll_hits);
+      end else begin
+        poll_owned(names[target], poll_hits);
+        report_fields(new_value, 150, names[target]);
+      end
+      hits[target] += poll_hits;
+
+      // Hand the half back for the frame after next
+      ahb_read(REG_REPORT_STATUS, value);
+      if (value[1:0] != 2'(1 << (t % 2)))
+        error($sformatf("REPORT_STATUS %h after frame %0d, expected half %0d ready", value, t + 1, t % 2));
+      reg_write(REG_REPORT_STATUS, 32'(1 << (t % 2)));
+      while (playing)
+        @(posedge clk_smp);
+    end
+    lanes_drain(2000);
+    sweep_result(names[0], hits[0], 0);
+    sweep_result(names[1], hits[1], 0);
+    sweep_result(names[2], hits[2], SWEEP_HITS);
+  endtask
+
+  task automatic test_compare();
+    watchdog_us = 3000.0;
+    bench_setup();
+    bank_compare();
+    map_compare();
+    report_compare();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Back-pressure and FIFO overflow
   // ---------------------------------------------------------------------------------------------
 
@@ -3661,8 +3926,8 @@ module tb_kathakali_eqt;
 
     tests_start = 1;
     if (!(test_name == "workload" || test_name == "probe" || test_name == "mapcases" || test_name == "smallsym" ||
-          test_name == "ahb" || test_name == "collide" || test_name == "overflow" || test_name == "resets" ||
-          test_name == "sweep" || test_name == "testmode")) begin
+          test_name == "ahb" || test_name == "collide" || test_name == "compare" || test_name == "overflow" ||
+          test_name == "resets" || test_name == "sweep" || test_name == "testmode")) begin
       error($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3690,6 +3955,14 @@ module tb_kathakali_eqt;
     wait (tests_start);
     if (test_name == "collide") begin
       test_collide();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_start);
+    if (test_name == "compare") begin
+      test_compare();
       finish_run();
     end
   end
