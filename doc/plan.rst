@@ -742,6 +742,9 @@ Size
 The sum is about 41,800 cells before scan, clock trees and repair. The first synthesis gave
 about 85,500 cells for about the estimated cell area (``runs/01_first_synthesis.rst``), because the
 synthesis maps for delay into small gates and the estimator and report unit hold more arithmetic
-and sum registers than estimated. LANES = 2 is the smallest legal
-value. LANES = 3 needs its own pair of banks, a third demapper lane and a new pair packing, and is
-not specified here.
+and sum registers than estimated.
+
+``LANES`` is a parameter of ``kathakali_eqt`` whose only legal value is 2. Any other value stops
+elaboration with an error in Yosys (read_slang), Verilator and Icarus Verilog. A third lane would
+need its own pair of banks, a third demapper lane and a new pair packing, none of which is
+specified here.

@@ -52,6 +52,16 @@ module kathakali_eqt #(
     output wire [7:0]         scan_out
 );
 
+    // Stop elaboration unless LANES is 2
+    // Only a missing module stops Verilator under -Wno-fatal, which lets its $error warning
+    // pass.
+    generate
+        if (LANES != 2) begin : lanes_check
+            $error("kathakali_eqt: LANES = %0d is not supported, only 2", LANES);
+            kathakali_eqt_lanes_must_be_2 u_stop ();
+        end
+    endgenerate
+
     // Reset synchronizers
     wire core_reset_n;
     wire smp_reset_n;
