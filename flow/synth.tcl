@@ -20,6 +20,14 @@ foreach assignment $::env(SYNTH_TOP_PARAMS) {
 read_slang --top $design --keep-hierarchy --ignore-assertions {*}$parameters {*}$::env(SYNTH_RTL)
 hierarchy -check -top $design
 
+# Map register arrays to flops
+# Mapping them here, ahead of synth's memory pass, keeps one register per RTL word. That pass
+# joins neighbouring words of the map loader's buffer into double-width words named after the
+# even one, and the RTL comparison then pairs them with the wrong words.
+yosys proc
+memory_collect
+memory_map
+
 # Elaborate and map to generic gates
 set options [list -top $design -noabc]
 if {$::env(SYNTH_ADDER_MAP) ne ""} {
