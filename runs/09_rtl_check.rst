@@ -56,7 +56,7 @@ proved with ABC's ``dprove``. Both designs start with every flop at 0 and reset 
 first cycle, scan_en is 0, and the clock gates are held open on both sides. The miter was
 proved equivalent for the netlist of the old flow and for that of the fixed one. A copy of the
 netlist with the D inputs of ``buffer_data[2][5]`` and ``[6]`` swapped was caught in frame 7.
-With the clock gates modelled as latches, the proof stayed undecided after 5 minutes, so the
+With the clock gates modelled as latches, the proof stayed undecided and was stopped, so the
 enables of the gated registers rest on the sign-off check alone.
 
 Cause in the report unit
