@@ -302,7 +302,7 @@ module report_unit (
     // finish sequence, which waits.
     reg        record_second;
     reg        record_half;
-    reg [7:0]  record_address;
+    reg [6:0]  record_second_slot;
     reg [31:0] record_word1;
 
     wire [6:0]  record_base = record_parity ? frame_base[13:7] : frame_base[6:0];
@@ -334,7 +334,7 @@ module report_unit (
     always @(posedge clk) begin
         if (record_accept) begin
             record_half <= record_half_now;
-            record_address <= {record_slot, 1'b1};
+            record_second_slot <= record_slot;
             record_word1 <= {record_rotation_i, record_rotation_q, record_modem, 1'b0};
         end
     end
@@ -353,7 +353,7 @@ module report_unit (
         end else if (record_second) begin
             report_csb <= record_half ? 2'b01 : 2'b10;
             report_web <= 1'b0;
-            report_address <= record_address;
+            report_address <= {record_second_slot, 1'b1};
             report_data <= record_word1;
         end else if (write_grant) begin
             report_csb <= finish_half ? 2'b01 : 2'b10;

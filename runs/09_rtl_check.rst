@@ -72,11 +72,15 @@ Fix
 ---
 
 ``flow/synth.tcl`` maps register arrays to flops with ``memory_collect`` and ``memory_map``
-before ``synth``, so no words are joined. It also puts an initial 0 on
-``record_address[0]`` alone, which keeps ``opt_dff`` from tying the bit. The netlist carries no
-initial value. The RTL is unchanged. With the two changes, the ``rtl`` check passes on the
-netlist. The synthesized netlist at the head of the change is byte for byte the one that was
-checked.
+before ``synth``, so no words are joined.
+
+The report unit's constant bit was first kept by an initial 0 on ``record_address[0]`` in
+synthesis, and the ``Both changes`` column below was measured that way. That kept a flop only so
+that the check would find its partner, so it was replaced by an RTL change: the register holds
+the 7-bit slot of the second word, and the constant 1 is appended where the address is loaded
+(``record_second_slot`` in ``rtl/report_unit.v``). RTL and netlist then have the same registers,
+and the netlist loses the flop that the initial value kept. The rtl check on the netlist of the
+RTL change is part of the next whole sign-off run and is not in the table.
 
 To repeat the check, you build the netlist and floorplan into a build folder of your own, copy
 ``floorplan.odb`` to ``final.odb`` there, and run
