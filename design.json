@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.v",
     "rtl/reset_sync.v",
+    "rtl/reset_sync_clocked.v",
     "rtl/clock_gate.v",
     "rtl/sram_512x32.v",
     "rtl/sram_256x32.v",
@@ -79,6 +80,7 @@
     "files": [
       "tb/tb_lane_monitor.sv",
       "tb/tb_ahb_monitor.sv",
+      "tb/tb_edge_monitor.sv",
       "tb/tb_kathakali_eqt.sv"
     ],
     "inc": [],

@@ -215,7 +215,7 @@ module ahb_slave (
     reg       write_pending;
     reg [3:0] write_offset;
 
-    always @(posedge clk_fab or negedge fab_reset_n) begin
+    always @(posedge clk_fab) begin
         if (!fab_reset_n) begin
             state <= STATE_IDLE;
             ahb_hreadyout <= 1'b1;
@@ -298,7 +298,9 @@ module ahb_slave (
                                         (write_offset == OFFSET_SYMBOL_HALF) | (write_offset == OFFSET_PREAMBLE_MASK) |
                                         (write_offset == OFFSET_PILOT_AMPLITUDE) | (write_offset == OFFSET_IRQ_ENABLE));
 
-    always @(posedge clk_fab or negedge fab_reset_n) begin
+    // clk_core logic reads these registers directly, so they reset on a clk_fab edge like any
+    // other write.
+    always @(posedge clk_fab) begin
         if (!fab_reset_n) begin
             mu_shift <= 4'd4;
             report_threshold <= 8'd1;
@@ -343,7 +345,7 @@ module ahb_slave (
     end
 
     // Interrupt
-    always @(posedge clk_fab or negedge fab_reset_n) begin
+    always @(posedge clk_fab) begin
         if (!fab_reset_n) begin
             ahb_irq <= 1'b0;
         end else begin

@@ -446,7 +446,8 @@ module classifier (
     wire freeze_begins = stage2_valid && probe_open && !probe_continues;
     wire frozen_now = frozen || freeze_begins;
 
-    always @(posedge clk or negedge reset_n) begin
+    // frozen reaches ahb_irq on clk_fab, so it resets on a clock edge
+    always @(posedge clk) begin
         if (!reset_n) begin
             probe_open <= 1'b0;
             frozen <= 1'b0;

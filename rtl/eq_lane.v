@@ -3,6 +3,7 @@
 module eq_lane (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        port_reset_n,
     input  wire        scan_en,
     input  wire [3:0]  mu_shift,
     input  wire [15:0] pilot_amplitude,
@@ -252,14 +253,15 @@ module eq_lane (
     wire [47:0] word_8 = {value_8, index_8, code_8, start_8};
 
     output_buffer u_output (
-        .clk        (clk),
-        .reset_n    (reset_n),
-        .scan_en    (scan_en),
-        .word_valid (valid_8),
-        .word       (word_8),
-        .out_valid  (dm_valid),
-        .out_word   (dm_data),
-        .out_ready  (dm_ready)
+        .clk          (clk),
+        .reset_n      (reset_n),
+        .port_reset_n (port_reset_n),
+        .scan_en      (scan_en),
+        .word_valid   (valid_8),
+        .word         (word_8),
+        .out_valid    (dm_valid),
+        .out_word     (dm_data),
+        .out_ready    (dm_ready)
     );
 
     assign lane_sent = dm_valid && dm_ready;

@@ -53,16 +53,23 @@ module kathakali_eqt #(
 );
 
     // Reset synchronizers
+    // clk_core and clk_fab take both edges of their resets on the clock, because their
+    // registers drive SRAM controls, ports and each other without synchronizers. clk_smp and
+    // clk_ts reach other logic only through synchronizers, so they assert at once.
     wire core_reset_n;
+    wire core_port_reset_n;
     wire smp_reset_n;
     wire fab_reset_n;
     wire ts_reset_n;
 
-    reset_sync u_reset_core (
-        .clk         (clk_core),
-        .reset_in_n  (rst_core_n),
-        .test_mode   (test_mode),
-        .reset_out_n (core_reset_n)
+    reset_sync_clocked #(
+        .EARLY (1)
+    ) u_reset_core (
+        .clk          (clk_core),
+        .reset_in_n   (rst_core_n),
+        .test_mode    (test_mode),
+        .reset_out_n  (core_reset_n),
+        .port_reset_n (core_port_reset_n)
     );
 
     reset_sync u_reset_smp (
@@ -72,11 +79,12 @@ module kathakali_eqt #(
         .reset_out_n (smp_reset_n)
     );
 
-    reset_sync u_reset_fab (
-        .clk         (clk_fab),
-        .reset_in_n  (rst_fab_n),
-        .test_mode   (test_mode),
-        .reset_out_n (fab_reset_n)
+    reset_sync_clocked u_reset_fab (
+        .clk          (clk_fab),
+        .reset_in_n   (rst_fab_n),
+        .test_mode    (test_mode),
+        .reset_out_n  (fab_reset_n),
+        .port_reset_n ()
     );
 
     reset_sync u_reset_ts (
@@ -153,6 +161,7 @@ module kathakali_eqt #(
     map_loader u_map_loader (
         .clk               (clk_core),
         .reset_n           (core_reset_n),
+        .port_reset_n      (core_port_reset_n),
         .scan_en           (scan_en),
         .map_valid         (map_valid),
         .map_data          (map_data),
@@ -315,6 +324,7 @@ module kathakali_eqt #(
     eq_lane u_lane0 (
         .clk             (clk_core),
         .reset_n         (core_reset_n),
+        .port_reset_n    (core_port_reset_n),
         .scan_en         (scan_en),
         .mu_shift        (mu_shift),
         .pilot_amplitude (pilot_amplitude),
@@ -372,6 +382,7 @@ module kathakali_eqt #(
     eq_lane u_lane1 (
         .clk             (clk_core),
         .reset_n         (core_reset_n),
+        .port_reset_n    (core_port_reset_n),
         .scan_en         (scan_en),
         .mu_shift        (mu_shift),
         .pilot_amplitude (pilot_amplitude),

@@ -3,6 +3,7 @@
 module map_loader (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        port_reset_n,
     input  wire        scan_en,
     input  wire        map_valid,
     input  wire [31:0] map_data,
@@ -31,7 +32,8 @@ module map_loader (
     localparam CHECK      = 3'd5;
 
     // Every register that reaches the map RAM controls (buffer, slots, queue) is reset
-    // synchronously. map_ready is reset asynchronously so that it falls with the reset.
+    // synchronously. map_ready takes the port reset, one edge ahead of that logic, so no word
+    // is taken at the edge at which the loader enters reset.
 
     reg  [2:0]  state;
     reg  [5:0]  count;
@@ -351,8 +353,8 @@ module map_loader (
     wire       ready_next = !buffer_valid_next[3] &&
                             (!word_next_is_header || ((busy_next != 4'b1111) && (buffer_last_next == 4'd0)));
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+    always @(posedge clk) begin
+        if (!port_reset_n) begin
             map_ready <= 1'b0;
         end else begin
             map_ready <= ready_next;

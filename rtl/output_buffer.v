@@ -3,6 +3,7 @@
 module output_buffer (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        port_reset_n,
     input  wire        scan_en,
     input  wire        word_valid,
     input  wire [47:0] word,
@@ -65,8 +66,9 @@ module output_buffer (
     endgenerate
 
     // Output register
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+    // dm_valid takes the port reset, so it falls at the edge after which the lane clears.
+    always @(posedge clk) begin
+        if (!port_reset_n) begin
             out_valid <= 1'b0;
         end else if (take) begin
             out_valid <= !rows_empty || word_valid;

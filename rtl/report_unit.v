@@ -108,7 +108,9 @@ module report_unit (
     wire       finish_done;
     reg        finish_parity;
 
-    always @(posedge clk or negedge reset_n) begin
+    // clk_fab logic reads the half state and counts directly, so this block resets on a
+    // clock edge.
+    always @(posedge clk) begin
         if (!reset_n) begin
             frame_parity <= 1'b0;
             frame_active <= 2'b00;

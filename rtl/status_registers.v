@@ -68,7 +68,8 @@ module status_registers (
     wire [16:0] overflow_sum = {1'b0, overflow_base} + {16'd0, fifo_overflow};
     wire [16:0] lost_sum = {1'b0, lost_base} + {12'd0, report_lost ? report_lost_bursts : 5'd0};
 
-    always @(posedge clk or negedge reset_n) begin
+    // clk_fab logic reads these registers directly, so they reset on a clock edge
+    always @(posedge clk) begin
         if (!reset_n) begin
             status_sticky <= 4'd0;
             irq_report_ready <= 1'b0;

@@ -82,7 +82,8 @@ module timestamp (
     end
 
     // Keep the last valid count
-    always @(posedge clk_core or negedge core_reset_n) begin
+    // clk_fab logic reads TIMESTAMP directly, so these registers reset on a clock edge.
+    always @(posedge clk_core) begin
         if (!core_reset_n) begin
             valid_held <= 1'b0;
             timestamp_valid <= 1'b0;
