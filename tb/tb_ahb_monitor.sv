@@ -3,7 +3,7 @@
 
 module tb_ahb_monitor (
   input  logic        clk_fab,
-  input  logic        rst_fab_n,
+  input  logic        reset,
   input  logic        hsel,
   input  logic [1:0]  htrans,
   input  logic        hready,
@@ -32,7 +32,10 @@ module tb_ahb_monitor (
   endtask
 
   always @(posedge clk_fab) begin
-    if (rst_fab_n !== 1'b1 || !active) begin
+    if (!active || reset) begin
+      // AHB-Lite asks a slave in reset for a ready OKAY response and no interrupt
+      if (active && !(hreadyout === 1'b1 && hresp === 1'b0 && irq === 1'b0))
+        report($sformatf("hreadyout %b, hresp %b, ahb_irq %b while the slave is in reset", hreadyout, hresp, irq));
       data_phase = 0;
       error_first = 0;
       edges_since_reset = 0;

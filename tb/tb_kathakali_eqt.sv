@@ -109,12 +109,15 @@ module tb_kathakali_eqt;
   int lane0_errors;
   int lane1_errors;
   int ahb_errors;
+  int edge_errors;
   bit power_up = 1;
+  bit core_ports_reset;
+  bit fab_ports_reset;
 
   tb_lane_monitor u_lane0_monitor (
     .lane       (0),
     .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
+    .reset      (core_ports_reset),
     .dm_valid   (dm_valid[0]),
     .dm_data    (dm_data[47:0]),
     .dm_ready   (dm_ready[0]),
@@ -125,7 +128,7 @@ module tb_kathakali_eqt;
   tb_lane_monitor u_lane1_monitor (
     .lane       (1),
     .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
+    .reset      (core_ports_reset),
     .dm_valid   (dm_valid[1]),
     .dm_data    (dm_data[95:48]),
     .dm_ready   (dm_ready[1]),
@@ -135,7 +138,7 @@ module tb_kathakali_eqt;
 
   tb_ahb_monitor u_ahb_monitor (
     .clk_fab   (clk_fab),
-    .rst_fab_n (rst_fab_n),
+    .reset     (fab_ports_reset),
     .hsel      (ahb_hsel),
     .htrans    (ahb_htrans),
     .hready    (ahb_hready),
@@ -144,6 +147,20 @@ module tb_kathakali_eqt;
     .irq       (ahb_irq),
     .active    (test_mode === 1'b0 && !power_up),
     .errors    (ahb_errors)
+  );
+
+  tb_edge_monitor u_edge_monitor (
+    .clk_core      (clk_core),
+    .clk_fab       (clk_fab),
+    .dm_valid      (dm_valid),
+    .dm_data       (dm_data),
+    .map_ready     (map_ready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_irq       (ahb_irq),
+    .active        (test_mode === 1'b0 && !power_up),
+    .errors        (edge_errors)
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -171,9 +188,9 @@ module tb_kathakali_eqt;
 
   task automatic finish_run();
     int total;
-    total = errors + lane0_errors + lane1_errors + ahb_errors;
-    progress($sformatf("errors: bench %0d, lane 0 %0d, lane 1 %0d, ahb %0d",
-                       errors, lane0_errors, lane1_errors, ahb_errors));
+    total = errors + lane0_errors + lane1_errors + ahb_errors + edge_errors;
+    progress($sformatf("errors: bench %0d, lane 0 %0d, lane 1 %0d, ahb %0d, edges %0d",
+                       errors, lane0_errors, lane1_errors, ahb_errors, edge_errors));
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -227,7 +244,7 @@ module tb_kathakali_eqt;
         error($sformatf("watchdog expired after %0.0f us", watchdog_us));
         finish_run();
       end
-      if (lane0_errors + lane1_errors + ahb_errors >= 10 || errors >= error_limit)
+      if (lane0_errors + lane1_errors + ahb_errors + edge_errors >= 10 || errors >= error_limit)
         finish_run();
     end
   end
@@ -248,6 +265,11 @@ module tb_kathakali_eqt;
   logic   scan_clocking;
   longint core_edges;
   real    core_edge_time [1024];
+  int     core_after_fall;
+  int     core_after_rise;
+  int     fab_after_fall;
+  int     fab_after_rise;
+  real    fab_edge_last;
 
   assign clk_core = scan_clocking ? clk_scan_gen : clk_core_gen;
   assign clk_fab  = scan_clocking ? clk_scan_gen : clk_fab_gen;
@@ -267,6 +289,13 @@ module tb_kathakali_eqt;
       clk_fab_gen = ~clk_fab_gen;
       core_edges++;
       core_edge_time[core_edges % 1024] = $realtime;
+      core_after_fall++;
+      core_after_rise++;
+      if (clk_fab_gen) begin
+        fab_after_fall++;
+        fab_after_rise++;
+        fab_edge_last = $realtime;
+      end
       next_edge += core_period / 2.0;
       #(next_edge - $realtime);
       clk_core_gen = 0;
@@ -381,29 +410,54 @@ module tb_kathakali_eqt;
   // ---------------------------------------------------------------------------------------------
 
   real  rst_core_fall;
+  real  core_edge_before_fall;
+  real  rst_fab_fall;
   real  rst_fab_rise;
+  real  fab_edge_before_fall;
 
+  // rst_smp_n must last four clk_core cycles, since the read side must see the flush
   function automatic real reset_minimum(input int domain);
     case (domain)
       0: return 4.0 * core_period;
-      1: return 4.0 * smp_period;
+      1: return 5.0 * smp_period;
       2: return 8.0 * core_period;
       default: return 4.0 * ts_period;
     endcase
   endfunction
 
+  // Move a clk_core or clk_fab reset pin clear of a rising edge, so that the edge that first
+  // samples it is known
   task automatic drive_reset(input int domain, input logic level);
+    if (domain == 0 || domain == 2) begin
+      real last;
+      last = core_edge_time[core_edges % 1024];
+      if ($realtime - last < 0.05)
+        #(0.1);
+      else if (last + core_period - $realtime < 0.05)
+        #(last + core_period - $realtime + 0.1);
+    end
     case (domain)
       0: begin
         rst_core_n = level;
-        if (!level)
+        if (!level) begin
           rst_core_fall = $realtime;
+          core_edge_before_fall = core_edge_time[core_edges % 1024];
+          core_after_fall = 0;
+        end else begin
+          core_after_rise = 0;
+        end
       end
       1: rst_smp_n = level;
       2: begin
         rst_fab_n = level;
-        if (level)
+        if (!level) begin
+          rst_fab_fall = $realtime;
+          fab_edge_before_fall = fab_edge_last;
+          fab_after_fall = 0;
+        end else begin
           rst_fab_rise = $realtime;
+          fab_after_rise = 0;
+        end
       end
       default: begin
         rst_ts_n = level;
@@ -413,6 +467,22 @@ module tb_kathakali_eqt;
     endcase
   endtask
 
+  // Ports in reset, for the values launched at the last rising edge
+  // The clk_core ports take reset values at the third clk_core edge after rst_core_n falls and
+  // keep them up to the third edge after it rises. The clk_fab ports take them at the third
+  // clk_fab edge after rst_fab_n falls and keep them up to the second edge after it rises.
+  function automatic bit ports_reset(input logic pin, input int after_fall, input int after_rise,
+                                     input int release_edges);
+    if (pin !== 1'b1)
+      return after_fall >= 3;
+    return after_rise <= release_edges && after_fall - after_rise >= 3;
+  endfunction
+
+  always @(negedge clk_core) begin
+    core_ports_reset = ports_reset(rst_core_n, core_after_fall, core_after_rise, 3);
+    fab_ports_reset = ports_reset(rst_fab_n, fab_after_fall, fab_after_rise, 2);
+  end
+
   // Pulse one reset for a length in ns, starting clear of any clock edge
   task automatic pulse_reset(input int domain, input real length);
     #0.37;
@@ -421,15 +491,15 @@ module tb_kathakali_eqt;
     drive_reset(domain, 1);
   endtask
 
-  // Check map_ready over the first four clk_core edges after rst_core_n rises
+  // Check map_ready over the first five clk_core edges after rst_core_n rises
   task automatic watch_core_release();
-    logic [3:0] ready_seen;
-    logic [3:0] valid_seen;
+    logic [4:0] ready_seen;
+    logic [4:0] valid_seen;
     forever begin
       @(posedge rst_core_n);
-      if (scan_clocking)
+      if (scan_clocking || test_mode)
         continue;
-      for (int edge_index = 0; edge_index < 4; edge_index++) begin
+      for (int edge_index = 0; edge_index < 5; edge_index++) begin
         @(posedge clk_core);
         ready_seen[edge_index] = map_ready;
         valid_seen[edge_index] = map_valid;
@@ -439,12 +509,12 @@ module tb_kathakali_eqt;
           break;
       end
       if (rst_core_n === 1'b1) begin
-        progress($sformatf("map_ready over the first four clk_core edges after rst_core_n: %b%b%b%b",
-                           ready_seen[0], ready_seen[1], ready_seen[2], ready_seen[3]));
-        if (ready_seen[0] !== 1'b0 || ready_seen[1] !== 1'b0)
-          error($sformatf("map_ready high in the first two cycles after rst_core_n (%b)", ready_seen));
-        else if (valid_seen[3] && ready_seen[3] !== 1'b1)
-          error($sformatf("map_ready not high in the third cycle after rst_core_n (%b)", ready_seen));
+        progress($sformatf("map_ready over the first five clk_core edges after rst_core_n: %b%b%b%b%b",
+                           ready_seen[0], ready_seen[1], ready_seen[2], ready_seen[3], ready_seen[4]));
+        if (ready_seen[3:0] !== 4'b0000)
+          error($sformatf("map_ready high in the first four cycles after rst_core_n (%b)", ready_seen));
+        else if (valid_seen[4] && ready_seen[4] !== 1'b1)
+          error($sformatf("map_ready not high in the fifth cycle after rst_core_n (%b)", ready_seen));
       end
     end
   endtask
@@ -509,6 +579,7 @@ module tb_kathakali_eqt;
   logic        xfer_resp   [XFER_MAX];
   int          xfer_waits  [XFER_MAX];
   real         xfer_time   [XFER_MAX];
+  real         xfer_end    [XFER_MAX];
   logic        other_phase;
   logic        other_ready;
 
@@ -611,6 +682,7 @@ module tb_kathakali_eqt;
         if (bus_ready === 1'b1) begin
           xfer_rdata[data] = ahb_hrdata;
           xfer_resp[data] = xfer_other[data] ? 1'b0 : ahb_hresp;
+          xfer_end[data] = $realtime;
           done++;
         end else begin
           xfer_waits[data]++;
@@ -765,7 +837,7 @@ module tb_kathakali_eqt;
   task automatic map_driver();
     forever begin
       @(posedge clk_core);
-      if (map_valid === 1'b1 && map_ready === 1'b1 && rst_core_n === 1'b1) begin
+      if (map_valid === 1'b1 && map_ready === 1'b1) begin
         map_words_sent++;
         map_last_transfer = $realtime;
         if (map_queue.size() > 0)
@@ -773,8 +845,8 @@ module tb_kathakali_eqt;
       end
       if (map_valid === 1'b1 && map_ready !== 1'b1)
         map_ready_low_cycles++;
-      if (rst_core_n !== 1'b1 && rst_core_fall < $realtime && map_ready !== 1'b0 && !scan_clocking && !power_up)
-        error("map_ready not low while rst_core_n is asserted");
+      if (core_ports_reset && map_ready !== 1'b0 && !scan_clocking && !test_mode && !power_up)
+        error("map_ready not low while the MAP loader is in reset");
       #(DRIVE);
       if (map_queue.size() > 0 && !(map_bubbles && random32() % 4 == 0)) begin
         map_valid = 1;
@@ -1027,7 +1099,7 @@ module tb_kathakali_eqt;
     rise_edge = 0;
     forever begin
       @(posedge clk_core);
-      if (rst_core_n !== 1'b1) begin
+      if (core_ports_reset || test_mode) begin
         pending = 0;
         continue;
       end
@@ -2923,14 +2995,16 @@ module tb_kathakali_eqt;
     wait_play(play_serial + 2, 151);
     #(real'(random32() % 12000) / 1000.0);
 
-    // Refuse the stream in reset and offer the next map from the first cycle
+    // Stop the stream at the reset, and offer the next map once the loader is in reset, so that
+    // it is refused there and taken in the first cycle after the reset
     drive_reset(0, 0);
     map_flush();
+    wait (core_ports_reset);
     fb_count = 1;
     burst_set(0, 0, 31, 142, 6, 1, 0);
     build_map(1, 1, start_for(base + 180));
     push_map();
-    #(reset_minimum(0) + 0.1);
+    wait_until(rst_core_fall + reset_minimum(0) + 0.1);
     drive_reset(0, 1);
     wait_core(12);
 
@@ -3213,6 +3287,81 @@ module tb_kathakali_eqt;
     config_check("after rst_ts_n");
   endtask
 
+  // rst_core_n at eight phases of a clk_core cycle in a MAP stream
+  // The loader takes the words of the first three edges after the fall and refuses every later
+  // one, whatever the phase. A reset that reached the loader between edges would stop it early.
+  task automatic reset_core_phases();
+    for (int step = 0; step < 8; step++) begin
+      int  sent;
+      real asserted;
+      begin_stage($sformatf("rst_core_n at phase %0d/8 in a MAP stream", step));
+      fb_count = 1;
+      burst_set(0, 0, 3, 183, 6, 1, 0);
+      build_map(1, 1, start_for(ts_count + 400));
+      sent = map_words_sent;
+      push_map();
+      while (map_words_sent < sent + 12)
+        @(posedge clk_core);
+      asserted = $realtime + real'(step) * core_period / 8.0 + 0.137;
+      wait_until(asserted);
+      sent = map_words_sent;
+      drive_reset(0, 0);
+      wait (core_ports_reset);
+      sent = map_words_sent - sent;
+      map_flush();
+      if (sent != 3)
+        error($sformatf("the MAP loader took %0d words after rst_core_n fell, not 3", sent));
+      wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+      drive_reset(0, 1);
+      wait_core(10);
+      expect_reg(REG_STATUS, 32'h1, 32'h0, "STATUS.MAP_REJECTED after a map cut by rst_core_n");
+      timestamp_settle("after rst_core_n");
+    end
+    check_frame(ts_count + 12, 184);
+  endtask
+
+  // rst_fab_n at eight phases of a clk_fab cycle in back-to-back ID reads
+  // A read that completes by the third clk_fab edge after the fall returns the ID; every later one
+  // completes with OKAY and returns 0.
+  task automatic reset_fab_phases();
+    for (int step = 0; step < 8; step++) begin
+      real base;
+      int  caught;
+      begin_stage($sformatf("rst_fab_n at phase %0d/8 in AHB reads", step));
+      @(posedge clk_fab);
+      base = $realtime;
+      for (int n = 0; n < 8; n++)
+        xfer_set(n, REG_ID, 0, 0);
+      fork
+        begin
+          wait_until(base + (5.0 + real'(step) / 4.0) * 2.0 * core_period + 0.137);
+          drive_reset(2, 0);
+        end
+        ahb_run(8);
+      join
+      caught = 0;
+      for (int n = 0; n < 8; n++) begin
+        int edge_number;
+        logic [31:0] expected;
+        edge_number = int'((xfer_end[n] - fab_edge_before_fall) / (2.0 * core_period) + 0.5);
+        if (xfer_end[n] < rst_fab_fall)
+          edge_number = 0;
+        expected = edge_number <= 3 ? ID_VALUE : 32'h0;
+        if (edge_number > 3)
+          caught++;
+        if (xfer_resp[n] !== 1'b0 || xfer_rdata[n] !== expected)
+          error($sformatf("read %0d completing at clk_fab edge %0d after rst_fab_n gave %h, response %b, not %h",
+                          n, edge_number, xfer_rdata[n], xfer_resp[n], expected));
+      end
+      if (caught == 0)
+        error("no read completed in rst_fab_n");
+      wait_until(rst_fab_fall + reset_minimum(2) + 0.1);
+      drive_reset(2, 1);
+      wait_fab(4);
+      bench_config();
+    end
+  endtask
+
   task automatic test_resets();
     watchdog_us = 3000.0;
     bench_setup();
@@ -3223,6 +3372,8 @@ module tb_kathakali_eqt;
     reset_smp_in_traffic();
     reset_fab_in_traffic();
     reset_ts_in_traffic();
+    reset_core_phases();
+    reset_fab_phases();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3580,6 +3731,16 @@ module tb_kathakali_eqt;
     core_edges = 0;
     rst_core_n = 1;
     rst_core_fall = 0.0;
+    rst_fab_rise = 0.0;
+    rst_fab_fall = 0.0;
+    fab_edge_before_fall = 0.0;
+    fab_edge_last = 0.0;
+    core_ports_reset = 0;
+    fab_ports_reset = 0;
+    core_after_fall = 1 << 20;
+    core_after_rise = 1 << 20;
+    fab_after_fall = 1 << 20;
+    fab_after_rise = 1 << 20;
     rst_smp_n = 1;
     rst_fab_n = 1;
     rst_ts_n = 1;

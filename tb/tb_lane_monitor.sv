@@ -4,7 +4,7 @@
 module tb_lane_monitor (
   input  int          lane,
   input  logic        clk_core,
-  input  logic        rst_core_n,
+  input  logic        reset,
   input  logic        dm_valid,
   input  logic [47:0] dm_data,
   input  logic        dm_ready,
@@ -14,21 +14,11 @@ module tb_lane_monitor (
 
   logic        held_valid;
   logic [47:0] held_data;
-  logic        reset_seen;
-  real         fall_time;
 
   initial begin
     errors = 0;
     held_valid = 0;
     held_data = '0;
-    reset_seen = 1;
-    fall_time = 0.0;
-  end
-
-  // Note any reset between two edges
-  always @(negedge rst_core_n) begin
-    reset_seen = 1;
-    fall_time = $realtime;
   end
 
   task automatic report(input string message);
@@ -41,16 +31,16 @@ module tb_lane_monitor (
     // Check the valid level in reset
     if (!active) begin
       held_valid = 0;
-    end else if (rst_core_n !== 1'b1) begin
-      if (dm_valid !== 1'b0 && fall_time < $realtime)
-        report("dm_valid is not low while rst_core_n is asserted");
+    end else if (reset) begin
+      if (dm_valid !== 1'b0)
+        report("dm_valid is not low while the lane is in reset");
       held_valid = 0;
     end else begin
       if ($isunknown(dm_valid))
         report("dm_valid is unknown");
 
       // Check that an offered word waits unchanged
-      if (held_valid && !reset_seen) begin
+      if (held_valid) begin
         if (dm_valid !== 1'b1)
           report("dm_valid fell without a transfer");
         else if (dm_data !== held_data)
@@ -62,7 +52,6 @@ module tb_lane_monitor (
       held_valid = (dm_valid === 1'b1) && (dm_ready !== 1'b1);
       held_data = dm_data;
     end
-    reset_seen = 0;
   end
 
 endmodule
