@@ -16,12 +16,14 @@ module tb_ahb_monitor (
 
   logic data_phase;
   logic error_first;
+  logic address_in_reset;
   int   edges_since_reset;
 
   initial begin
     errors = 0;
     data_phase = 0;
     error_first = 0;
+    address_in_reset = 0;
     edges_since_reset = 0;
   end
 
@@ -39,7 +41,12 @@ module tb_ahb_monitor (
       data_phase = 0;
       error_first = 0;
       edges_since_reset = 0;
+      address_in_reset = active && hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1;
     end else begin
+      // The slave leaves reset one edge before its outputs do, so it takes an address sampled
+      // at the last edge at which they still show reset values
+      if (edges_since_reset == 0 && address_in_reset)
+        data_phase = 1;
       edges_since_reset++;
 
       // Check the outputs for unknown values

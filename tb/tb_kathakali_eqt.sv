@@ -3343,7 +3343,7 @@ module tb_kathakali_eqt;
       for (int n = 0; n < 8; n++) begin
         int edge_number;
         logic [31:0] expected;
-        edge_number = int'((xfer_end[n] - fab_edge_before_fall) / (2.0 * core_period) + 0.5);
+        edge_number = int'((xfer_end[n] - fab_edge_before_fall) / (2.0 * core_period));
         if (xfer_end[n] < rst_fab_fall)
           edge_number = 0;
         expected = edge_number <= 3 ? ID_VALUE : 32'h0;
@@ -3475,6 +3475,217 @@ module tb_kathakali_eqt;
       end
   endtask
 
+  // Fill DROP_COUNT with a symbol that no map covers
+  task automatic drops_fill(output logic [31:0] count);
+    bins_clear();
+    bins_range(0, 15);
+    symbol_at(ts_count + 12);
+    wait_core(80);
+    ahb_read(REG_DROP_COUNT, count);
+    if (count == 0)
+      error("DROP_COUNT still 0 after a symbol without a map");
+  endtask
+
+  // rst_fab_n across a write posted to clk_core, and rst_core_n across a read of a clk_core
+  // register, at every quarter clk_fab cycle
+  // A write takes effect if it completes by the second clk_fab edge after rst_fab_n falls. A
+  // register read that samples its value at or after the fourth clk_core edge after rst_core_n
+  // falls returns the reset value, an earlier one the old value.
+  task automatic fab_core_crossing_sweep();
+    int          outcomes [2];
+    logic [31:0] held;
+    logic [31:0] cleared;
+    outcomes = '{0, 0};
+    for (int step = 0; step < 12; step++) begin
+      real base;
+      int  edge_number;
+      begin_stage($sformatf("rst_fab_n across a posted DROP_COUNT clear, step %0d", step));
+      drops_fill(held);
+      @(posedge clk_fab);
+      base = $realtime;
+      xfer_set(0, REG_DROP_COUNT, 1, 0);
+      fork
+        begin
+          wait_until(base + (1.5 + real'(step) / 4.0) * 2.0 * core_period + 0.137);
+          drive_reset(2, 0);
+        end
+        begin
+          wait_until(base + 4.0 * core_period + 0.5);
+          ahb_run(1);
+        end
+      join
+      edge_number = int'((xfer_end[0] - fab_edge_before_fall) / (2.0 * core_period));
+      wait_until(rst_fab_fall + reset_minimum(2) + 0.1);
+      drive_reset(2, 1);
+      wait_fab(4);
+      bench_config();
+      ahb_read(REG_DROP_COUNT, cleared);
+      outcomes[edge_number <= 2]++;
+      if (xfer_resp[0] !== 1'b0)
+        error("the DROP_COUNT write got ERROR");
+      if (cleared !== (edge_number <= 2 ? 32'h0 : held))
+        error($sformatf("DROP_COUNT %h after a clear that completed at clk_fab edge %0d of rst_fab_n (was %h)",
+                        cleared, edge_number, held));
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      error($sformatf("the write sweep saw %0d lost and %0d kept clears", outcomes[0], outcomes[1]));
+
+    outcomes = '{0, 0};
+    for (int step = 0; step < 12; step++) begin
+      real base;
+      real sampled;
+      int  edges_before;
+      begin_stage($sformatf("rst_core_n across a DROP_COUNT read, step %0d", step));
+      drops_fill(held);
+      @(posedge clk_fab);
+      base = $realtime;
+      xfer_set(0, REG_DROP_COUNT, 0, 0);
+      fork
+        begin
+          wait_until(base + real'(4 + step) * core_period / 2.0 + 0.137);
+          drive_reset(0, 0);
+          map_flush();
+        end
+        begin
+          wait_until(base + 4.0 * core_period + 0.5);
+          ahb_run(1);
+        end
+      join
+      sampled = xfer_end[0] - 2.0 * core_period;
+      edges_before = int'((sampled - core_edge_before_fall) / core_period) - 1;
+      outcomes[edges_before >= 4]++;
+      if (xfer_resp[0] !== 1'b0 || xfer_rdata[0] !== (edges_before >= 4 ? 32'h0 : held))
+        error($sformatf("DROP_COUNT read %h with %0d clk_core edges of rst_core_n before its sample (was %h)",
+                        xfer_rdata[0], edges_before, held));
+      wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+      drive_reset(0, 1);
+      wait_core(10);
+      timestamp_settle("after rst_core_n");
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      error($sformatf("the read sweep saw %0d old and %0d reset values", outcomes[0], outcomes[1]));
+  endtask
+
+  // The weight that a P = 1 preamble bin writes, as a bank word
+  function automatic logic [31:0] preamble_weight(input int k, input logic [15:0] yi, input logic [15:0] yq);
+    longint hi;
+    longint hq;
+    longint power;
+    longint normal;
+    longint inverse;
+    longint weight [2];
+    int     shift;
+    hi = longint'($signed(yi));
+    hq = longint'($signed(yq));
+    if (^(11'(k) & cfg_preamble_mask[10:0])) begin
+      hi = -hi;
+      hq = -hq;
+    end
+    hi = hi > 32767 ? 32767 : hi;
+    hq = hq > 32767 ? 32767 : hq;
+    power = hi * hi + hq * hq;
+    if (power == 0)
+      return 32'h0;
+    shift = 0;
+    while (((power << shift) & 64'h80000000) == 0)
+      shift++;
+    normal = ((power << shift) & 64'hFFFFFFFF) >> 22;
+    inverse = (64'd1 << 19) / normal;
+    weight[0] = hi * inverse;
+    weight[1] = -hq * inverse;
+    for (int n = 0; n < 2; n++) begin
+      if (shift >= 14)
+        weight[n] = weight[n] <<< (shift - 14);
+      else
+        weight[n] = (weight[n] + (64'sd1 <<< (13 - shift))) >>> (14 - shift);
+      weight[n] = weight[n] > 32767 ? 32767 : weight[n] < -32768 ? -32768 : weight[n];
+    end
+    return {16'(weight[0]), 16'(weight[1])};
+  endfunction
+
+  // rst_core_n at every half clk_core cycle across the write-back of one preamble bin
+  // The bin's own bank word holds its old value or its new weight. Every word whose address
+  // clears some of the written address bits, where a half-cleared address would write, and the
+  // same address in the other three banks, keep their values.
+  task automatic bank_write_sweep();
+    int outcomes [2];
+    outcomes = '{0, 0};
+    for (int step = 0; step < 24; step++) begin
+      int          k;
+      int          address;
+      int unsigned count;
+      logic [15:0] places [$];
+      logic [31:0] saved [$];
+      logic [31:0] weight;
+      logic [31:0] value;
+      real         taken;
+      begin_stage($sformatf("rst_core_n across a bank write-back, step %0d", step));
+      address = (9'h111 << (step % 3)) & 9'h1FF;
+      address = address | (9'h100 >> (step % 5));
+      k = 4 * address + step % 4;
+      places.delete();
+      saved.delete();
+      for (int sub = 0; sub < 512; sub++)
+        if ((sub & ~address) == 0)
+          places.push_back(MEM_COEF + 16'(4 * (4 * sub + step % 4)));
+      for (int bank = 0; bank < 4; bank++)
+        if (bank != step % 4)
+          places.push_back(MEM_COEF + 16'(4 * (4 * address + bank)));
+      foreach (places[n]) begin
+        ahb_read(places[n], value);
+        saved.push_back(value);
+      end
+
+      // One preamble bin behind an unassigned bin that starts the symbol, its map, and the reset
+      // swept over its write-back
+      count = ts_count + 12;
+      bins_clear();
+      bin_add(0, 0);
+      bin_add(k, 0);
+      weight = preamble_weight(k, bin_i[1], bin_q[1]);
+      fb_count = 1;
+      burst_set(0, k / 8, k / 8, 185, 6, 1, 0);
+      build_map(1, 1, start_for(count));
+      push_map();
+      expect_bins(1, 0, 1);
+      fork
+        symbol_at(count);
+      join_none
+      taken = 0.0;
+      while (taken == 0.0) begin
+        @(posedge clk_core);
+        if (dm_valid[k % 2] === 1'b1 && dm_ready[k % 2] === 1'b1 && dm_data[48 * (k % 2) + 5 +: 11] === 11'(k))
+          taken = $realtime;
+      end
+      wait_until(taken + (1.0 + real'(step) / 2.0) * core_period + 0.137);
+      drive_reset(0, 0);
+      map_flush();
+      wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+      drive_reset(0, 1);
+      wait_core(20);
+      drop_lossy();
+      foreach (places[n]) begin
+        ahb_read(places[n], value);
+        if (places[n] == MEM_COEF + 16'(4 * k)) begin
+          if (value === weight)
+            outcomes[1]++;
+          else if (value === saved[n])
+            outcomes[0]++;
+          else
+            error($sformatf("bank word %0d holds %h, neither its old %h nor its weight %h", k, value, saved[n],
+                            weight));
+        end else if (value !== saved[n]) begin
+          error($sformatf("bank word at %h changed from %h to %h in a write-back of subcarrier %0d", places[n],
+                          saved[n], value, k));
+        end
+      end
+      timestamp_settle("after rst_core_n");
+    end
+    progress($sformatf("bank words kept %0d times and written %0d times", outcomes[0], outcomes[1]));
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      error("the write-back sweep did not reach both sides of the write");
+  endtask
+
   bit noise_stop;
   bit noise_running;
 
@@ -3547,8 +3758,9 @@ module tb_kathakali_eqt;
       start = $realtime + 300.0;
       for (int domain = 0; domain < 4; domain++) begin
         at[domain] = start + (iteration == 0 ? 0.0 : real'(random32() % 3000000) / 1000.0);
-        length[domain] = reset_minimum(domain) + 0.1 +
-                         (random32() % 2 == 0 ? 0.0 : real'(random32() % 200000) / 1000.0);
+        length[domain] = reset_minimum(domain) + 0.1;
+        if (iteration >= 2 && random32() % 2 == 0)
+          length[domain] += real'(random32() % 200000) / 1000.0;
       end
       fork
         if (mask & 1)
@@ -3594,10 +3806,13 @@ module tb_kathakali_eqt;
     watchdog_us = 3000.0;
     bench_setup();
     bench_config();
-    if (seed % 2 == 1)
+    if (seed % 2 == 1) begin
       fifo_crossing_sweep();
-    else
+      bank_write_sweep();
+    end else begin
       timestamp_crossing_sweep();
+      fab_core_crossing_sweep();
+    end
     random_resets(8);
   endtask
 
