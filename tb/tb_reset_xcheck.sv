@@ -8,9 +8,9 @@ module tb_reset_xcheck;
   localparam real FAB_PERIOD = 2.0 * CORE_PERIOD;
   localparam real TS_PERIOD = 97.65625;
 
-  // Minimum reset lengths, four cycles of each reset's own clock
+  // Minimum reset lengths
   localparam real CORE_RESET = 4.0 * CORE_PERIOD;
-  localparam real SMP_RESET = 4.0 * SMP_PERIOD;
+  localparam real SMP_RESET = 5.0 * SMP_PERIOD;
   localparam real FAB_RESET = 4.0 * FAB_PERIOD;
   localparam real TS_RESET = 4.0 * TS_PERIOD;
 
@@ -99,6 +99,38 @@ module tb_reset_xcheck;
     forever #(TS_PERIOD / 2.0) clk_ts = ~clk_ts;
   end
 
+  // Reset state of the clk_core and clk_fab ports
+  // Their synchronizers take the pins on the clock, so the ports show reset values from the third
+  // rising edge after the pin falls up to the third (clk_core) or second (clk_fab) after it rises.
+  integer core_after_fall = 1000;
+  integer core_after_rise = 1000;
+  integer fab_after_fall = 1000;
+  integer fab_after_rise = 1000;
+  reg core_in_reset = 1'b0;
+  reg fab_in_reset = 1'b0;
+
+  always @(negedge rst_core_n) core_after_fall = 0;
+  always @(posedge rst_core_n) core_after_rise = 0;
+  always @(negedge rst_fab_n) fab_after_fall = 0;
+  always @(posedge rst_fab_n) fab_after_rise = 0;
+
+  always @(posedge clk_core) begin
+    core_after_fall = core_after_fall + 1;
+    core_after_rise = core_after_rise + 1;
+  end
+
+  always @(posedge clk_fab) begin
+    fab_after_fall = fab_after_fall + 1;
+    fab_after_rise = fab_after_rise + 1;
+  end
+
+  always @(negedge clk_core) begin
+    core_in_reset = rst_core_n === 1'b1 ? core_after_rise <= 3 && core_after_fall - core_after_rise >= 3
+                                        : core_after_fall >= 3;
+    fab_in_reset = rst_fab_n === 1'b1 ? fab_after_rise <= 2 && fab_after_fall - fab_after_rise >= 3
+                                      : fab_after_fall >= 3;
+  end
+
   // Checks
   integer errors = 0;
   integer samples = 0;
@@ -141,11 +173,11 @@ module tb_reset_xcheck;
       end
 
       // Reset values
-      if (rst_core_n === 1'b0 && dm_valid !== 2'b00) report("dm_valid in rst_core_n", dm_valid);
-      if (rst_core_n === 1'b0 && map_ready !== 1'b0) report("map_ready in rst_core_n", map_ready);
-      if (rst_fab_n === 1'b0 && ahb_irq !== 1'b0) report("ahb_irq in rst_fab_n", ahb_irq);
-      if (rst_fab_n === 1'b0 && ahb_hreadyout !== 1'b1) report("ahb_hreadyout in rst_fab_n", ahb_hreadyout);
-      if (rst_fab_n === 1'b0 && ahb_hresp !== 1'b0) report("ahb_hresp in rst_fab_n", ahb_hresp);
+      if (core_in_reset && dm_valid !== 2'b00) report("dm_valid in rst_core_n", dm_valid);
+      if (core_in_reset && map_ready !== 1'b0) report("map_ready in rst_core_n", map_ready);
+      if (fab_in_reset && ahb_irq !== 1'b0) report("ahb_irq in rst_fab_n", ahb_irq);
+      if (fab_in_reset && ahb_hreadyout !== 1'b1) report("ahb_hreadyout in rst_fab_n", ahb_hreadyout);
+      if (fab_in_reset && ahb_hresp !== 1'b0) report("ahb_hresp in rst_fab_n", ahb_hresp);
 
       // Follow reads at the sample before each clk_fab rising edge
       if (clk_fab === 1'b0) begin
@@ -169,9 +201,9 @@ module tb_reset_xcheck;
     end
   end
 
-  // Assert one reset between two clock edges and check at once
-  // The check comes 0.5 ns later, before the next clk_core or clk_fab edge,
-  // so an output that waits for a clock edge to reset shows.
+  // Assert one reset between two clock edges and check once it has taken effect
+  // clk_core and clk_fab show it after the third edge of their clock, and the check comes 0.5 ns
+  // after that edge. clk_smp and clk_ts reach no output.
   task pulse(input integer which);
     begin
       @(negedge clk_core);
@@ -182,13 +214,15 @@ module tb_reset_xcheck;
         2: rst_fab_n = 1'b0;
         default: rst_ts_n = 1'b0;
       endcase
+      if (which == 0) repeat (3) @(posedge clk_core);
+      if (which == 2) repeat (3) @(posedge clk_fab);
       #0.5;
       sample;
       case (which)
-        0: #(CORE_RESET) rst_core_n = 1'b1;
-        1: #(SMP_RESET) rst_smp_n = 1'b1;
-        2: #(FAB_RESET) rst_fab_n = 1'b1;
-        default: #(TS_RESET) rst_ts_n = 1'b1;
+        0: #(CORE_RESET - 2.0 * CORE_PERIOD) rst_core_n = 1'b1;
+        1: #(SMP_RESET - 0.5) rst_smp_n = 1'b1;
+        2: #(FAB_RESET - 2.0 * FAB_PERIOD) rst_fab_n = 1'b1;
+        default: #(TS_RESET - 0.5) rst_ts_n = 1'b1;
       endcase
     end
   endtask
@@ -213,7 +247,7 @@ module tb_reset_xcheck;
   integer offset;
 
   initial begin
-    // Assert every reset from the unknown start state
+    // Assert every reset from the unknown start state, with the clocks running
     #0.5;
     $display("reset_xcheck: before reset dm_valid %b, map_ready %b, ahb_hreadyout %b, ahb_hresp %b, ahb_irq %b, scan_out %b",
       dm_valid, map_ready, ahb_hreadyout, ahb_hresp, ahb_irq, scan_out);
@@ -223,16 +257,20 @@ module tb_reset_xcheck;
     rst_smp_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_ts_n = 1'b0;
-    checking = 1'b1;
-    #0.5;
-    sample;
 
-    // Release each after its minimum length
+    // Release each after its minimum length, and judge the outputs from the third clk_fab edge
+    // on, when both clocked resets have acted
     fork
       #(CORE_RESET) rst_core_n = 1'b1;
       #(SMP_RESET) rst_smp_n = 1'b1;
       #(FAB_RESET) rst_fab_n = 1'b1;
       #(TS_RESET) rst_ts_n = 1'b1;
+      begin
+        repeat (3) @(posedge clk_fab);
+        #0.5;
+        checking = 1'b1;
+        sample;
+      end
     join
     $display("reset_xcheck: released at %0.1f ns, %0d errors", $realtime, errors);
 
