@@ -72,10 +72,12 @@ set outside [at_mean_arrival clk_ts]
 set_input_delay {*}$outside -max 45.0 [get_ports ts_sync]
 set_input_delay {*}$outside -min 0 [get_ports ts_sync]
 
-# The resets assert asynchronously and reach only the two stages of their reset synchronizers.
-# Bound their delay like a crossing, since the synchronizer, not a hold check, covers their release.
+# The reset pins are asynchronous inputs. rst_core_n and rst_fab_n reach only the first stage of
+# their reset_sync_clocked, and rst_smp_n and rst_ts_n only the two stages of their reset_sync.
+# Bound their delay like a crossing, since the synchronizer, not a hold check, covers them. The
+# internal resets start at the synchronizers' last registers and are timed like any other path.
 set_max_delay -ignore_clock_latency 9.765625 -from [get_ports {rst_core_n rst_smp_n rst_fab_n rst_ts_n}]
-# Cut hold on the raw resets, which the reset synchronizers release
+# Cut hold on the reset pins, which the reset synchronizers sample or release
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_fab_n rst_ts_n}]
 
 # clk_smp and clk_ts are asynchronous to every other clock. Their Gray pointers, Gray count, flush

@@ -32,8 +32,10 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 16.0 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# In test mode the resets bypass their synchronizers and reach every register, and the tester
-# holds them while it shifts. Bound their delay like any asynchronous input.
+# In test mode the reset pins bypass their synchronizers and reach every register, as an
+# asynchronous clear or, in clk_fab and at the clk_core ports and SRAM controls, as data that the
+# scan enable leaves unselected. The tester holds them while it shifts. Bound their delay like any
+# asynchronous input.
 set_max_delay -ignore_clock_latency 9.765625 -from [get_ports {rst_core_n rst_smp_n rst_fab_n rst_ts_n}]
 # Cut hold on the raw resets, which the tester holds while it shifts
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_fab_n rst_ts_n}]

@@ -169,9 +169,20 @@ Asynchronous inputs and crossings
 ---------------------------------
 
 The resets rst_core_n, rst_smp_n, rst_fab_n and rst_ts_n have no input delay. In functional mode
-each reaches only the two stages of the ``reset_sync`` of its own clock, and in shift mode it
-reaches every register of its domain through the bypass. They are bounded with
+rst_core_n and rst_fab_n reach only the first stage of their ``reset_sync_clocked``, and
+rst_smp_n and rst_ts_n only the two stages of their ``reset_sync``. In shift mode each reaches
+every register of its domain through the bypass. The pins are bounded with
 ``set_max_delay -ignore_clock_latency`` and their hold checks are cut.
+
+The internal resets need no exception. Each starts at the last register of its synchronizer, on
+a clock edge, and is timed to every register it reaches as a single-cycle path: recovery and
+removal at an asynchronous clear, setup and hold where a register resets synchronously. For
+clk_core and clk_fab both edges of the reset come from the clock. Note that recovery and removal
+check only the release of an asynchronous clear, and the timer does not follow a clear to the
+register's output. Every register that the other synchronous clock reads directly, that drives
+a port or that drives an SRAM pin therefore resets synchronously, so that its reset value leaves
+on a clock edge and is timed (see :doc:`plan`). For clk_smp and clk_ts the checks cover the release, and the assertion reaches
+other domains only through synchronizers.
 
 Every path between clk_smp or clk_ts and another clock is bounded by one clk_smp period in the
 same way. These paths are the ingress FIFO's Gray pointers, its write_live and read_live flags,
@@ -209,8 +220,8 @@ Exceptions
      - The resets are asynchronous. The bound limits their spread like that of any crossing.
    * - ``set_false_path -hold`` from the four resets
      - both
-     - The reset synchronizers release the resets in func, and the tester holds them while it
-       shifts.
+     - The reset synchronizers sample or release the pins in func, and the tester holds them
+       while it shifts.
    * - ``set_max_delay -ignore_clock_latency 9.765625`` from clk_smp, from clk_ts, and from
        clk_core and clk_fab to clk_smp and clk_ts
      - func

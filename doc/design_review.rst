@@ -45,7 +45,7 @@ are recorded in ``runs/``.
      - serious
      - Per-reset table, a four-phase flush handshake with live flags, Gray counts used only while
        valid, synchronous reset of SRAM control registers.
-     - bench resets, reset_minimum
+     - bench resets, sweep
    * - R5
      - The MAP stream has no framing, the map store overflows, and bins before the first map read
        random contents.
@@ -206,3 +206,50 @@ Second review
        is parked in its own report slot, and the frame's sums are written out within 600 cycles of
        its end, before the next frame's first data symbol.
      - bench mapcases (consecutive frames of 16 bursts numbered from 0)
+   * - S3
+     - rst_core_n falls in mid-write. Upstream address registers clear at once while the SRAM
+       control registers take the reset only as data, which may arrive after the clock edge, so a
+       macro writes a half-cleared address and another entry is lost. rst_fab_n alone likewise
+       clears clk_fab registers in mid-cycle while clk_core samples them without synchronizers.
+       Reset paths had only a bound, so timing passed, and zero-delay simulation could not show it.
+     - serious
+     - rst_core_n and rst_fab_n are sampled on their clocks (``reset_sync_clocked``), so every
+       internal reset is a timed single-cycle path. SRAM control registers, registers read
+       across clk_core and clk_fab, every clk_fab register and the port registers reset
+       synchronously, the clk_core ports one edge ahead of the logic behind them. The clocks run
+       in reset, and the ports' behaviour and the minimum lengths are restated.
+     - bench edge monitor in every run (the old synchronizer fails it in resets), resets (phase
+       sweeps, which an asynchronous assertion in the new synchronizer fails), sweep (bank
+       write-back, core-fabric transfers, minimum lengths), reset X check; recovery, removal,
+       setup and hold of the internal resets in sign-off timing (open)
+   * - S4
+     - The FIFO is empty with both pointers at 9 and rst_smp_n alone clears the write pointer and
+       its valid flag together. With each crossing taking up to 9.77 ns, the pointer bits can
+       reach their synchronizers before a clk_core edge and the flag after it, so for one cycle
+       the read side sees a cleared pointer with the flag still high and issues a stale pair. A
+       timestamp reset can likewise give a false stamp.
+     - serious
+     - None needed: the plan already delays every synchronized pointer and count by one more
+       clk_core cycle and uses it only if its flag is still high then (``write_live_held`` in
+       ``ingress_fifo``, ``valid_held`` in ``timestamp``). The crossing bound of 9.765625 ns is
+       below one clk_core period, so the flag lags by one edge at most.
+     - bench sweep (rst_smp_n and rst_ts_n at every half cycle around a FIFO write and a
+       timestamp change); the crossing bound in the sdc and constrained checks. The skew itself
+       is not simulated
+   * - S5
+     - Software reads modem 20 while the report unit updates it. Port 1 reads in clk_fab's low
+       phase while port 0 writes the same word, so cells change during the read, and the 64-bit
+       entry takes two AHB reads, between which an update can pair old timing or power with new
+       values.
+     - medium
+     - None needed: a read of a word that port 0 writes at the same clk_fab edge is repeated
+       with one more wait state, both words of an entry are written in one cycle, and the
+       low-word read keeps the high word from the same SRAM read (``ahb_slave``).
+     - bench collide (a modem entry read during its updates, the kept high word)
+   * - S6
+     - A map has 16 descriptors and minislot 100 is granted to nobody. A 4-bit entry must name a
+       live burst, so idle subcarriers are classified as burst 15.
+     - medium
+     - None needed: each minislot's context has five bits, and bit 4 marks it assigned
+       (``map_loader``, ``classifier``). Bins of unassigned minislots are dropped and counted.
+     - bench mapcases (frames of 16 bursts with unassigned minislots between their runs)

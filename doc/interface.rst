@@ -297,46 +297,109 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer, so logic
-leaves reset on the second rising edge of its clock after the port rises. While a domain is in
-reset, no port of that domain accepts a transfer: map_ready and ahb_hreadyout's transfers are
-refused, dm_valid is low, and bins on the FFT port are dropped. During rst_fab_n, ahb_hreadyout
-is 1, ahb_hresp is 0 (OKAY) and ahb_irq is 0, as AHB-Lite asks of a slave in reset.
+Each clock domain has its own active-low reset. Keep every clock running while any reset is low:
+rst_core_n and rst_fab_n are sampled on their clocks and act only on clock edges. Below, edge n
+is the n-th rising edge of the domain's own clock after the pin moves. A reset of clk_core or
+clk_fab may act one edge later than stated when the pin moves within the setup and hold window of
+edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
+     - In reset
      - Clears
      - Survives
      - Minimum length
    * - rst_core_n
+     - from edge 3 after the fall to edge 3 after the rise
      - classifier, pending and current maps, lanes and output buffers, estimator, CORDIC, report
        unit state (queue ownership, counts), status and counters, FIFO read side (the write side
        is flushed through the handshake)
-     - SRAM contents, configuration registers, timestamp
+     - SRAM contents, configuration registers, the clk_ts count
      - 4 clk_core cycles (48.8 ns)
    * - rst_smp_n
-     - FIFO write side and pair packer; the FIFO is flushed through the handshake, and the read
-       side drops nothing already read
+     - from the fall to edge 2 after the rise
+     - FIFO write side and pair packer. The FIFO is flushed through the handshake, and the read
+       side drops nothing already read.
      - everything else
-     - 4 clk_smp cycles (39.1 ns)
+     - 5 clk_smp cycles (48.8 ns)
    * - rst_fab_n
+     - from edge 3 after the fall to edge 2 after the rise
      - AHB slave, configuration registers (back to reset values), IRQ_ENABLE
      - SRAM contents, status and counters, the freeze, report queue ownership
      - 4 clk_fab cycles (97.7 ns)
    * - rst_ts_n
-     - timestamp counter and its valid flag; no map becomes current until the flag is high
-       again
+     - from the fall to edge 2 after the rise
+     - timestamp counter and its valid flag. No map becomes current until the flag is high again.
      - everything else, including the current map
-     - 4 clk_ts cycles (390.7 ns)
+     - 4 clk_ts cycles (390.6 ns)
 
-After rst_core_n the write side of the FIFO drops bins until the handshake has completed and a new
-symbol starts. A map word offered in the first clk_core cycle after the port rises is refused
-(map_ready is still low), and map_ready rises in the third. An AHB transfer started in the first
-two clk_fab cycles after rst_fab_n rises is ignored: it completes with OKAY, a read returns 0 and a
-write has no effect. Start the first transfer in the third cycle or later. Resets may be applied
-together, in any order, and from any state; each completes its own part independently.
+An SRAM word written in the cycle in which rst_core_n takes effect holds either its old value or
+the value of that write, and no other word changes. Registers that clk_fab reads from clk_core
+(STATUS, IRQ_STATUS, REPORT_STATUS, the counts and TIMESTAMP) take their reset values at edge 4 of
+rst_core_n. An AHB read whose value is sampled at that edge or later returns the reset value, and
+an earlier one the value before the reset.
+
+Ports around a reset
+~~~~~~~~~~~~~~~~~~~~
+
+Until a reset acts, every port works as usual. While the logic behind a port is in reset, the port
+takes no transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Up to the reset
+     - In reset
+     - After the reset
+   * - map_valid, map_data, map_ready
+     - Words taken at edges 1 to 3 after rst_core_n falls belong to the map in progress, which
+       the reset discards. Stop the stream when you assert rst_core_n and restart it with a
+       header.
+     - map_ready is low.
+     - map_ready is low at edges 1 to 4 after rst_core_n rises and the first word is taken at
+       edge 5 at the earliest.
+   * - dm_valid, dm_data, dm_ready
+     - Words offered up to edge 3 after rst_core_n falls are whole and may be taken. The rest of
+       the symbol is lost.
+     - dm_valid is low.
+     - The write side of the FIFO drops bins until the handshake has completed and a new symbol
+       starts.
+   * - ahb_*
+     - A read that completes by edge 3 after rst_fab_n falls returns its data, and a write that
+       completes by edge 2 takes effect.
+     - ahb_hreadyout is 1, ahb_hresp is 0 (OKAY) and ahb_irq is 0, as AHB-Lite asks of a slave
+       in reset. A transfer completes with OKAY in one cycle, a read returns 0 and a write has
+       no effect. A transfer still in its wait states at edge 3 completes in the same way at
+       edge 4.
+     - A transfer whose address phase is sampled at edge 1 or 2 after rst_fab_n rises is
+       ignored in the same way. Start the first transfer so that its address phase falls at
+       edge 3 or later.
+   * - fft_valid, fft_i, fft_q, fft_index
+     - Bins are dropped from the fall of rst_smp_n.
+     - Bins are dropped.
+     - A symbol that starts at edge 1 after rst_smp_n rises is dropped whole and not counted. The
+       write side starts at the first symbol start after the handshake.
+   * - ts_sync
+     - The count stops at the fall of rst_ts_n.
+     - ts_sync is ignored.
+     - The count starts from 0 and its flag rises three edges later. The outcome of ts_sync at
+       edge 1 is not specified.
+
+Resets may be applied together, in any order and from any state, and each completes its own part
+independently.
+
+Each minimum length is four cycles of the slowest clock that must see the reset. For rst_core_n
+and rst_fab_n the synchronizer then samples the low pin at three edges or more, one of which may
+be lost to metastability, so every synchronous register sees the reset at one edge at least. After
+rst_core_n, read_live stays low from edge 3 until three edges after the reset ends, long enough
+for clk_smp to see the flush. After rst_smp_n, clk_core must see write_live low, so rst_smp_n
+lasts four clk_core cycles, five clk_smp cycles. write_live then stays low for at least 68 ns,
+which the clk_core synchronizer samples at four edges or more even when its bound of 9.77 ns is
+taken up entirely. rst_ts_n keeps the timestamp's flag low from the fall until three clk_ts edges
+after the reset ends.
 
 Test mode
 ---------

@@ -483,10 +483,67 @@ Clocks and resets
      - 40
      - every register, shift mode only, on all four clock ports
 
-Each clock has its own active-low reset, asserted asynchronously and released through a
-``reset_sync`` of two stages in its domain. In test mode the reset synchronizers are bypassed.
-Registers that drive SRAM controls use the synchronized reset synchronously. The effect of each
-reset alone, what survives it and its minimum length are in :doc:`interface`.
+Resets
+~~~~~~
+
+Each clock has its own active-low reset: rst_core_n, rst_smp_n, rst_fab_n and rst_ts_n. Every
+clock must run while any reset is low, because the clk_core and clk_fab reset synchronizers
+sample their pins on the clock and have no reset of their own. The effect of each reset alone at
+the ports, what survives it and its minimum length are in :doc:`interface`.
+
+rst_core_n and rst_fab_n are taken on both edges by ``reset_sync_clocked``: two synchronizing
+registers, and for clk_core a third. The internal reset therefore leaves a register at a clock
+edge and reaches every register of its domain on an ordinary single-cycle path, timed by recovery
+and removal where a register clears asynchronously and by setup and hold where it resets
+synchronously. Counting edge 1 as the first rising edge of the clock after the pin falls, the
+registers take their reset values as follows. Each may be one edge later if the pin falls within
+the setup and hold window of edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reset
+     - Reset value from
+   * - clk_core port registers map_ready and dm_valid
+     - synchronous, from the port reset (the second register)
+     - edge 3
+   * - other clk_core registers
+     - asynchronous, from the third register
+     - just after edge 3
+   * - clk_core registers that drive SRAM pins or that clk_fab reads
+     - synchronous, from the third register
+     - edge 4
+   * - every clk_fab register
+     - synchronous
+     - edge 3
+
+Four rules follow from the hazards of a reset that acts between clock edges.
+
+- A register that drives an SRAM pin resets synchronously, and no SRAM pin depends on an
+  asynchronously cleared register without a register in between. The pins therefore move only on
+  clock edges, and the last access, issued at edge 3 from state older than the reset, completes at
+  edge 4 as written. A reset never writes a half-cleared address.
+- clk_core and clk_fab read each other's registers without synchronizers: configuration and
+  posted writes in one direction, status, counts, frozen, TIMESTAMP and the report-half state in
+  the other. Each of these resets synchronously, so a reset of one domain changes what the other
+  samples only at a clock edge, on a path timed like any other between the two clocks.
+- A port's handshake register takes its reset value at the edge after which the logic behind the
+  port is in reset, so no port takes a transfer while that logic is in reset. In clk_core the port
+  registers reset from the second register, one edge ahead of the logic.
+- Release takes the same paths. clk_core leaves reset at edge 4 after the pin rises, and its port
+  registers with it. clk_fab leaves reset at edge 3 after the pin rises.
+
+rst_smp_n and rst_ts_n pass ``reset_sync``, which asserts at once and releases at the second edge
+of its clock. This is safe because no clk_smp or clk_ts register reaches an SRAM pin, a port or
+another clock domain except through a two-stage ``sync_cell``: clk_smp sends only write_gray and
+write_live, and clk_ts only count_gray and count_valid. The FIFO rows have no reset and are read
+on clk_core only behind a synchronized pointer. The receiving side uses a synchronized count only
+while its flag has stayed high for one more cycle (see `Crossings`_), so a count that jumps in
+reset is never used.
+
+In test mode every reset synchronizer is bypassed, so that the tester drives each domain's reset
+directly. Apply all four resets after test mode.
 
 Crossings
 ~~~~~~~~~
@@ -508,8 +565,12 @@ handshake.
 Pointers are used only while both flags are high, so a pointer that jumps in reset is never read.
 A reset on one side moves its flag and its Gray count at the same instant, so one clock edge can
 catch the old flag with new count bits. Each receiving side therefore holds every synchronized
-pointer and count for one more cycle and uses it only if the flag is still high then. The
-FIFO's storage words are read on clk_core only behind a synchronized pointer.
+pointer and count for one more cycle and uses it only if the flag is still high then. Every
+crossing path into clk_core is bounded to 9.765625 ns, less than one clk_core period, so the flag's new value
+reaches the first synchronizer stage at most one edge after the last count bit, and the held cycle
+covers it. The FIFO therefore never looks non-empty after a write-side reset, and no stamp is
+taken from a count that moved in rst_ts_n. The FIFO's storage words are read on clk_core only
+behind a synchronized pointer.
 
 clk_fab is synchronous to clk_core. Paths between them are timed, with the 0.3 ns port alignment
 added to the uncertainty in both directions.

@@ -41,7 +41,13 @@ reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what a
 # Crossings
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_smp_n", "rst_fab_n", "rst_ts_n"]
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and is sampled on both edges by the two synchronizing stages of the reset_sync_clocked of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_ts_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through the two-stage reset_sync of its own clock"
 
