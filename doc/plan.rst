@@ -255,9 +255,8 @@ header at offset 0, the start time at 1, descriptor i at 2+i, context word i at 
 word at 61. A map is usable once its check word has arrived. map_ready is low while no slot is
 free, while the loader is in reset (see :doc:`interface`), and for up to one cycle after a
 classifier look-up needs the RAM. A map is rejected (STATUS.MAP_REJECTED, its slot freed) when
-its header is wrong, a descriptor has
-b outside 1 to 12, P outside 1 to 2 or nonzero high bits, a context names a burst n or above,
-a burst's minislots do not form one unbroken run, a reserved bit is set, or the check word
+its header is wrong, a descriptor has b outside 1 to 12, P outside 1 to 2 or nonzero high bits,
+a context names a burst n or above, a burst's minislots do not form one unbroken run, a reserved bit is set, or the check word
 differs. After a bad header the loader drops words until a word with the marker arrives.
 
 Each symbol is stamped at its first bin with ``stamp = TIMESTAMP - INGRESS_LATENCY`` (mod 2**32).
