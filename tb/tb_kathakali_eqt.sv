@@ -1099,7 +1099,7 @@ module tb_kathakali_eqt;
     rise_edge = 0;
     forever begin
       @(posedge clk_core);
-      if (core_ports_reset || test_mode) begin
+      if (core_ports_reset || test_mode || power_up) begin
         pending = 0;
         continue;
       end
