@@ -3,7 +3,7 @@
 
 module tb_ahb_monitor (
   input  logic        clk_fab,
-  input  logic        rst_fab_n,
+  input  logic        reset,
   input  logic        hsel,
   input  logic [1:0]  htrans,
   input  logic        hready,
@@ -16,12 +16,14 @@ module tb_ahb_monitor (
 
   logic data_phase;
   logic error_first;
+  logic address_in_reset;
   int   edges_since_reset;
 
   initial begin
     errors = 0;
     data_phase = 0;
     error_first = 0;
+    address_in_reset = 0;
     edges_since_reset = 0;
   end
 
@@ -32,11 +34,19 @@ module tb_ahb_monitor (
   endtask
 
   always @(posedge clk_fab) begin
-    if (rst_fab_n !== 1'b1 || !active) begin
+    if (!active || reset) begin
+      // AHB-Lite asks a slave in reset for a ready OKAY response and no interrupt
+      if (active && !(hreadyout === 1'b1 && hresp === 1'b0 && irq === 1'b0))
+        report($sformatf("hreadyout %b, hresp %b, ahb_irq %b while the slave is in reset", hreadyout, hresp, irq));
       data_phase = 0;
       error_first = 0;
       edges_since_reset = 0;
+      address_in_reset = active && hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1;
     end else begin
+      // The slave leaves reset one edge before its outputs do, so it takes an address sampled
+      // at the last edge at which they still show reset values
+      if (edges_since_reset == 0 && address_in_reset)
+        data_phase = 1;
       edges_since_reset++;
 
       // Check the outputs for unknown values
