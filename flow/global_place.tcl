@@ -6,7 +6,11 @@ read_timing
 set_cell_rules
 
 # Place for timing at the slow corner
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set options [list -timing_driven -density $::env(PLACE_DENSITY)]
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
 
 # Move the timestamp unit beside its port
 # clk_ts, ts_sync and rst_ts_n enter on the east edge, but the placer pulls

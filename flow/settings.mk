@@ -39,8 +39,8 @@ ifeq ($(strip $(SYNTH_RTL)),)
 SYNTH_RTL := $(sort $(wildcard rtl/*.v))
 endif
 SYNTH_TOP_PARAMS ?= LANES=2
-# ABC maps against the slow-corner clk_core period in picoseconds.
-SYNTH_PERIOD_PS ?= 12207
+# ABC's delay target in picoseconds
+SYNTH_PERIOD_PS ?= 8000
 # Adders keep Yosys's own Brent-Kung carry tree and are never mapped to fa_1
 # cells, since a ripple at 1.2 ns a bit does not fit a 12.2 ns stage at the
 # slow corner. A Kogge-Stone map (+/choices/kogge-stone.v) gained 0.5 ns for
@@ -48,9 +48,10 @@ SYNTH_PERIOD_PS ?= 12207
 SYNTH_ADDER_MAP ?=
 # Booth multipliers, 8,000 cells fewer than without at the first synthesis.
 SYNTH_BOOTH ?= 1
-# ABC maps with its cut-based mapper (&nf) and recovers area under the
-# clk_core target: 52,833 cells against 86,878 with the delay-only map, whose
-# small gates doubled the cell count (runs/09).
+# ABC maps with area recovery under a delay target of 8,000 ps, two thirds of
+# the slow-corner clk_core period, which leaves the rest for wires and for paths
+# that cross units. At the full period the placed design missed by 2.3 ns, and
+# the cut-based mapper (&nf) built 19 ns carry chains (runs/10).
 SYNTH_ABC_SCRIPT ?= flow/abc_area.script
 # ABC's input drive and output load, those of a typical internal net.
 SYNTH_ABC_DRIVER ?= sky130_fd_sc_hd__buf_2
@@ -117,9 +118,13 @@ SCAN_WEST_REACH ?= 600
 SCAN_COLUMN ?= 40
 
 # Placement
-# Target density of the global placer; with 45% utilization counted with the
-# macros, the cells alone would spread over the whole core.
-PLACE_DENSITY ?= 0.55
+# Target density of the global placer. Standard cells fill 17% of the core
+# outside the macros; at 0.55 they crowded between report_ram1 and the lanes,
+# and global routing overflowed there (runs/08). At 0.33, the placer's figure
+# for half the free area, the probe route had 15 overflowed edges (runs/10).
+PLACE_DENSITY ?= 0.33
+# Cells in congested bins are inflated during global placement.
+PLACE_ROUTABILITY ?= 1
 # The global placement script; CI names flow/ci_global_place.tcl
 GLOBAL_SCRIPT ?= flow/global_place.tcl
 # On-chip variation at placement, 10% on the SRAMs, which have a typical view only.
