@@ -776,34 +776,55 @@ the compare crosses into clk_fab.
 Size
 ----
 
+The planned size of each unit is the count of its synthesized netlist, since the first estimates
+left out most of the arithmetic. The counts come from ``flow/synth.tcl`` at commit 2064668 (ABC
+mapping with area recovery under an 8,000 ps delay target, run 10), before scan, clock trees and
+repair. Each lane's count includes its coefficient unit.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Estimated cells
+     - First estimate
+     - Synthesized cells
    * - ingress FIFO
      - 3,000
+     - 3,484
    * - classifier and MAP loader
      - 3,500
+     - 5,719
    * - preamble estimator
      - 2,500
+     - 15,126
    * - CORDIC
      - 1,000
-   * - lanes, each with its output buffer
-     - 8,000 each
-   * - coefficient units
-     - 4,500 each
+     - 1,567
+   * - lanes, each with its output buffer and coefficient unit
+     - 12,500 each
+     - 22,503 and 22,436
+   * - of which the coefficient unit
+     - 4,500
+     - 5,280
+   * - of which the complex multiplier
+     - (in the lane)
+     - 10,015 and 9,984
    * - report unit
      - 3,000
+     - 6,889
    * - AHB slave and read registers
      - 3,000
+     - 2,025
    * - timestamp
      - 800
+     - 623
+   * - SRAM wrappers and reset synchronizers
+     - (none)
+     - 605
 
-The sum is about 41,800 cells before scan, clock trees and repair. The first synthesis gave
-about 85,500 cells for about the estimated cell area (``runs/01_first_synthesis.rst``), because the
-synthesis maps for delay into small gates and the estimator and report unit hold more arithmetic
-and sum registers than estimated.
+The design synthesizes to 80,990 cells and 559,835 um2 of standard cells. The first estimate of
+about 41,800 cells missed the estimator's twenty exact 8-bit products and squares a cycle, the
+lanes' complex multipliers, and the report unit's per-burst sums. LANES = 2 is the smallest legal
+value, so the size cannot be brought down by the lane count.
 
 ``LANES`` is a parameter of ``kathakali_eqt`` whose only legal value is 2. Any other value stops
 elaboration with an error in Yosys (read_slang), Verilator and Icarus Verilog. A third lane would
