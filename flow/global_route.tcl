@@ -42,11 +42,10 @@ global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATION
 
 # Add antenna diodes, where GRT_ANTENNA_ITERATIONS is above 0
 # Diodes go in before the timing repair, which then sees their load. The
-# ratio margin leaves room for the detailed router's longer wires. With the
-# overflow still left, the repair's rerouting of the diode nets ran for over
-# an hour in the router's maze search in two runs (runs/06, runs/07), so the
-# flow sets 0 and the detailed route's antenna rounds place the diodes on the
-# routed wires instead.
+# ratio margin leaves room for the detailed router's longer wires. While
+# hundreds of edges overflowed, the rerouting of the diode nets ran for over
+# an hour in the router's maze search (runs/06, runs/07); with the placement
+# of run 10 the probe route left 15.
 if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
   repair_antennas $::env(GRT_DIODE) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
     -ratio_margin $::env(GRT_ANTENNA_MARGIN)

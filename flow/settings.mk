@@ -209,8 +209,9 @@ GRT_REPAIR_ITERATIONS ?= 3
 GRT_SETUP_MARGIN ?= 0.05
 GRT_HOLD_MARGIN ?= 0.1
 GRT_DIODE ?= sky130_fd_sc_hd__diode_2
-# 0 leaves antenna repair to the detailed route (flow/global_route.tcl)
-GRT_ANTENNA_ITERATIONS ?= 0
+# Diodes go in at global route, so that the detailed route starts with few
+# antenna faults; 0 leaves them to the detailed route's rounds.
+GRT_ANTENNA_ITERATIONS ?= 1
 GRT_ANTENNA_MARGIN ?= 30
 
 # Detailed routing
