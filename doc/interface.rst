@@ -319,7 +319,7 @@ edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
        unit state (queue ownership, counts), status and counters, FIFO read side (the write side
        is flushed through the handshake)
      - SRAM contents, configuration registers, the clk_ts count
-     - 4 clk_core cycles (48.8 ns)
+     - 6 clk_core cycles (73.2 ns)
    * - rst_smp_n
      - from the fall to edge 2 after the rise
      - FIFO write side and pair packer. The FIFO is flushed through the handshake, and the read
@@ -393,15 +393,42 @@ takes no transfer.
 Resets may be applied together, in any order and from any state, and each completes its own part
 independently.
 
-Each minimum length is four cycles of the slowest clock that must see the reset. For rst_core_n
-and rst_fab_n the synchronizer then samples the low pin at three edges or more, one of which may
-be lost to metastability, so every synchronous register sees the reset at one edge at least. After
-rst_core_n, read_live stays low from edge 3 until three edges after the reset ends, long enough
-for clk_smp to see the flush. After rst_smp_n, clk_core must see write_live low, so rst_smp_n
-lasts four clk_core cycles, five clk_smp cycles. write_live then stays low for at least 68 ns,
-which the clk_core synchronizer samples at four edges or more even when its bound of 9.77 ns is
-taken up entirely. rst_ts_n keeps the timestamp's flag low from the fall until three clk_ts edges
-after the reset ends.
+Each minimum length is at least four cycles of the slowest clock that must see the reset. For
+rst_core_n and rst_fab_n the synchronizer then samples the low pin at three edges or more, one of
+which may be lost to metastability, so every synchronous register sees the reset at one edge at
+least. After rst_smp_n, clk_core must see write_live low, so rst_smp_n lasts four clk_core
+cycles, five clk_smp cycles. write_live then stays low for at least 68 ns, which the clk_core
+synchronizer samples at four edges or more even when its bound of 9.77 ns is taken up entirely.
+rst_ts_n keeps the timestamp's flag low from the fall until three clk_ts edges after the reset
+ends.
+
+rst_core_n must also outlast the FIFO flush that it starts. read_live falls after edge 3 of the
+fall, and the read side's synchronizers take their first sample of the write side at edge 4
+after the rise, which comes at least the pin's low time later. The write side's flush must have
+reached clk_core by then. Otherwise the read side, whose pointer is 0 after the reset, takes a
+write pointer from before the reset and delivers stale rows until the two pointers meet. The
+flush takes at most 71.4 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (ns)
+   * - read_live falls, on an internal reset timed as a single-cycle path
+     - 12.21
+   * - read_live reaches the clk_smp synchronizer (crossing bound)
+     - 9.77
+   * - the first stage takes it at the next edge, or one edge later if that sample is lost
+     - 19.53
+   * - the second stage holds it, and the write side flushes at the next edge
+     - 19.53
+   * - write_live and the cleared pointer reach the clk_core synchronizer
+     - 9.77
+   * - clk_core skew between read_live and the synchronizer
+     - 0.60
+
+Six clk_core cycles (73.2 ns) cover it. read_live then stays low until three edges after the
+reset ends, so clk_smp sees the flush request whatever the phase.
 
 Test mode
 ---------

@@ -560,7 +560,9 @@ handshake.
    treats the FIFO as empty and lowers read_live. When it sees write_live high with read_live low,
    it raises read_live.
 3. After a read-side reset read_live is low. The write side, seeing read_live fall while it is
-   live, lowers write_live, clears its pointer and drops bins, and step 1 follows.
+   live, lowers write_live, clears its pointer and drops bins, and step 1 follows. rst_core_n
+   lasts until this flush has reached clk_core (see :doc:`interface`), so the first write
+   pointer that the read side samples after its reset is 0.
 
 Pointers are used only while both flags are high, so a pointer that jumps in reset is never read.
 A reset on one side moves its flag and its Gray count at the same instant, so one clock edge can

@@ -415,10 +415,11 @@ module tb_kathakali_eqt;
   real  rst_fab_rise;
   real  fab_edge_before_fall;
 
-  // rst_smp_n must last four clk_core cycles, since the read side must see the flush
+  // rst_core_n must outlast the FIFO flush that it starts, and rst_smp_n must last four clk_core
+  // cycles, since the read side must see the flush
   function automatic real reset_minimum(input int domain);
     case (domain)
-      0: return 4.0 * core_period;
+      0: return 6.0 * core_period;
       1: return 5.0 * smp_period;
       2: return 8.0 * core_period;
       default: return 4.0 * ts_period;
@@ -3694,6 +3695,39 @@ module tb_kathakali_eqt;
       end
   endtask
 
+  // rst_core_n at its minimum length with the FIFO empty and both pointers at 5
+  // The read side leaves reset with its pointer at 0. Had it sampled the write pointer before the
+  // write side's flush arrived, it would deliver five old pairs and then run through stale rows
+  // until the pointers met. Each step moves the reset by a tenth of a clk_smp cycle, and its
+  // frame of 69 pairs after the flush brings both pointers back to 5.
+  task automatic fifo_flush_sweep();
+    begin_stage("FIFO pointers to 5");
+    pulse_reset(0, reset_minimum(0) + 0.1);
+    map_flush();
+    wait_core(20);
+    timestamp_settle("after rst_core_n");
+    bins_clear();
+    bins_range(0, 9);
+    simple_frame(ts_count + 12, 0, 1, 1, 0, 186, 0);
+    lanes_drain(2000);
+    for (int step = 0; step < 10; step++) begin
+      begin_stage($sformatf("rst_core_n with the FIFO pointers at 5, step %0d", step));
+      @(posedge clk_smp);
+      #(real'(step) * smp_period / 10.0 + 0.137);
+      drive_reset(0, 0);
+      map_flush();
+      wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+      drive_reset(0, 1);
+      wait_core(60);
+      expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "DROP_COUNT after rst_core_n with an empty FIFO");
+      timestamp_settle("after rst_core_n");
+      bins_clear();
+      bins_range(0, 137);
+      simple_frame(ts_count + 12, 0, 17, 1, 0, 187, 0);
+      lanes_drain(3000);
+    end
+  endtask
+
   // Reset clk_ts or clk_core at each half cycle around a timestamp change
   task automatic timestamp_crossing_sweep();
     for (int pass = 0; pass < 2; pass++)
@@ -4073,6 +4107,7 @@ module tb_kathakali_eqt;
     bench_config();
     if (seed % 2 == 1) begin
       fifo_crossing_sweep();
+      fifo_flush_sweep();
       bank_write_sweep();
     end else begin
       timestamp_crossing_sweep();

@@ -9,7 +9,7 @@ module tb_reset_xcheck;
   localparam real TS_PERIOD = 97.65625;
 
   // Minimum reset lengths
-  localparam real CORE_RESET = 4.0 * CORE_PERIOD;
+  localparam real CORE_RESET = 6.0 * CORE_PERIOD;
   localparam real SMP_RESET = 5.0 * SMP_PERIOD;
   localparam real FAB_RESET = 4.0 * FAB_PERIOD;
   localparam real TS_RESET = 4.0 * TS_PERIOD;
