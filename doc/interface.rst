@@ -333,7 +333,8 @@ edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
      - 4 clk_fab cycles (97.7 ns)
    * - rst_ts_n
      - from the fall to edge 2 after the rise
-     - timestamp counter and its valid flag. No map becomes current until the flag is high again.
+     - timestamp counter and its valid flag, which stays low until the next ts_sync. While it is
+       low no map becomes current or is discarded as late.
      - everything else, including the current map
      - 4 clk_ts cycles (390.6 ns)
 
@@ -387,8 +388,9 @@ takes no transfer.
    * - ts_sync
      - The count stops at the fall of rst_ts_n.
      - ts_sync is ignored.
-     - The count starts from 0 and its flag rises three edges later. The outcome of ts_sync at
-       edge 1 is not specified.
+     - The count starts from 0, but its flag stays low until ts_sync and rises six edges after
+       it. ts_sync is ignored up to edge 2 after rst_ts_n rises, and at edge 3 too if the pin
+       rose within the setup and hold window of edge 1, so send it at edge 4 or later.
 
 Resets may be applied together, in any order and from any state, and each completes its own part
 independently.
@@ -399,8 +401,8 @@ which may be lost to metastability, so every synchronous register sees the reset
 least. After rst_smp_n, clk_core must see write_live low, so rst_smp_n lasts four clk_core
 cycles, five clk_smp cycles. write_live then stays low for at least 68 ns, which the clk_core
 synchronizer samples at four edges or more even when its bound of 9.77 ns is taken up entirely.
-rst_ts_n keeps the timestamp's flag low from the fall until three clk_ts edges after the reset
-ends.
+rst_ts_n keeps the timestamp's flag low from the fall until six clk_ts edges after the next
+ts_sync, which clk_core cannot miss.
 
 rst_core_n must also outlast the FIFO flush that it starts. read_live falls after edge 3 of the
 fall, and the read side's synchronizers take their first sample of the write side at edge 4

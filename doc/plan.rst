@@ -446,8 +446,9 @@ The timestamp counts clk_ts cycles in 32 bits. A clk_ts edge with ts_sync high r
 so that the count always equals the number of clk_ts edges since that edge. The count crosses into
 clk_core as a Gray code with a valid flag. The flag is low from the ts_sync edge until six edges
 later, and the count jumps in the middle of that time. A reset of either side clears the flag.
-After rst_ts_n the count starts from 0 and the flag rises three edges after the reset ends. While it
-is low, TIMESTAMP holds its last value and STATUS.TIMESTAMP_VALID is low.
+After rst_ts_n the count starts from 0, but the flag stays low until ts_sync restarts it, because
+a count from the reset is not system time. It then rises six edges after that ts_sync edge. While
+the flag is low, TIMESTAMP holds its last value and STATUS.TIMESTAMP_VALID is low.
 
 Throughput and latency
 ----------------------

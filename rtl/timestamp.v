@@ -12,6 +12,7 @@ module timestamp (
 
     reg  [2:0]  sync_delay;
     reg  [1:0]  settle;
+    reg         synced;
     reg  [31:0] count;
     reg  [31:0] count_gray;
     reg         count_valid;
@@ -22,19 +23,24 @@ module timestamp (
     wire [31:0] count_next = restart ? 32'd3 : count + 32'd1;
     wire [1:0]  settle_next = restart ? 2'd0 : (settle == 2'd3) ? 2'd3 : settle + 2'd1;
 
+    // Keep the flag low after a reset until ts_sync restarts the count
+    // A count that starts from the reset is not system time, and maps judged on it would be
+    // taken or discarded at the wrong symbols.
     always @(posedge clk_ts or negedge ts_reset_n) begin
         if (!ts_reset_n) begin
             sync_delay <= 3'd0;
             settle <= 2'd0;
+            synced <= 1'b0;
             count <= 32'd0;
             count_gray <= 32'd0;
             count_valid <= 1'b0;
         end else begin
             sync_delay <= {sync_delay[1:0], ts_sync};
             settle <= settle_next;
+            synced <= synced | restart;
             count <= count_next;
             count_gray <= count_next ^ (count_next >> 1);
-            count_valid <= (settle_next == 2'd3) && !ts_sync && (sync_delay == 3'd0);
+            count_valid <= synced && (settle_next == 2'd3) && !ts_sync && (sync_delay == 3'd0);
         end
     end
 

@@ -3553,6 +3553,40 @@ module tb_kathakali_eqt;
     config_check("after rst_ts_n");
   endtask
 
+  // rst_ts_n with no ts_sync after it
+  // The count restarts from 0, which is not system time, so the flag must stay low until the next
+  // ts_sync. A map just under 2**31 counts ahead of system time waits, but on the restarted count
+  // it would wrap and be discarded as late.
+  task automatic reset_ts_without_sync();
+    logic [31:0] held;
+    logic [31:0] stamp;
+    begin_stage("rst_ts_n without ts_sync");
+    while (ts_count < 400)
+      wait_ts(1);
+    fb_count = 1;
+    burst_set(0, 0, 3, 162, 6, 1, 0);
+    build_map(1, 1, start_for(ts_count) + 32'h7FFF_FF9C);
+    push_map();
+    wait_core(120);
+    expect_reg(REG_STATUS, 32'h3C02, 32'h0C00, "STATUS with a map waiting before rst_ts_n");
+    ahb_read(REG_TIMESTAMP, held);
+    pulse_reset(3, reset_minimum(3) + 0.1);
+    wait_ts(40);
+    expect_reg(REG_STATUS, 32'h3C02, 32'h0800, "STATUS 40 clk_ts cycles after rst_ts_n without ts_sync");
+    ahb_read(REG_TIMESTAMP, stamp);
+    if (stamp - held > 8)
+      error($sformatf("TIMESTAMP moved from %0d to %0d after rst_ts_n without ts_sync", held, stamp));
+
+    // ts_sync makes the count valid again, and rst_core_n drops the map
+    pulse_ts_sync();
+    timestamp_lock();
+    pulse_reset(0, reset_minimum(0) + 0.1);
+    wait_core(20);
+    reg_write(REG_STATUS, 32'hF);
+    timestamp_settle("after rst_core_n");
+    check_frame(ts_count + 12, 163);
+  endtask
+
   // rst_core_n at eight phases of a clk_core cycle in a MAP stream
   // The loader takes the words of the first three edges after the fall and refuses every later
   // one, whatever the phase. A reset that reached the loader between edges would stop it early.
@@ -3638,6 +3672,7 @@ module tb_kathakali_eqt;
     reset_smp_in_traffic();
     reset_fab_in_traffic();
     reset_ts_in_traffic();
+    reset_ts_without_sync();
     reset_core_phases();
     reset_fab_phases();
   endtask
@@ -3761,6 +3796,7 @@ module tb_kathakali_eqt;
         drive_reset(domain, 1);
         if (domain == 3) begin
           held_offset = ts_offset;
+          wait_ts(2);
           pulse_ts_sync();
           timestamp_lock();
           if (ts_offset < held_offset - 1 || ts_offset > held_offset + 1)
