@@ -376,7 +376,8 @@ takes no transfer.
      - ahb_hreadyout is 1, ahb_hresp is 0 (OKAY) and ahb_irq is 0, as AHB-Lite asks of a slave
        in reset. A transfer completes with OKAY in one cycle, a read returns 0 and a write has
        no effect. A transfer still in its wait states at edge 3 completes in the same way at
-       edge 4.
+       edge 4, except that an ERROR response whose first cycle ends at edge 3 ends at edge 4
+       with its second cycle (ahb_hreadyout 1, ahb_hresp 1).
      - A transfer whose address phase is sampled at edge 1 or 2 after rst_fab_n rises is
        ignored in the same way. Start the first transfer so that its address phase falls at
        edge 3 or later.

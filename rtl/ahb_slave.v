@@ -255,7 +255,11 @@ module ahb_slave (
         if (!fab_reset_n) begin
             state <= STATE_IDLE;
             ahb_hreadyout <= 1'b1;
-            ahb_hresp <= 1'b0;
+
+            // Finish an ERROR response that the reset cuts
+            // AHB-Lite asks only for hreadyout high in reset, and a master that has seen the first
+            // ERROR cycle waits for the second.
+            ahb_hresp <= (state == STATE_ERROR);
             ahb_hrdata <= 32'd0;
             write_pending <= 1'b0;
             write_offset <= 4'd0;

@@ -35,9 +35,15 @@ module tb_ahb_monitor (
 
   always @(posedge clk_fab) begin
     if (!active || reset) begin
-      // AHB-Lite asks a slave in reset for a ready OKAY response and no interrupt
-      if (active && !(hreadyout === 1'b1 && hresp === 1'b0 && irq === 1'b0))
+      // AHB-Lite asks a slave in reset for a ready OKAY response and no interrupt, but an ERROR
+      // response whose first cycle came before the reset must still end with its second cycle
+      if (active && error_first) begin
+        if (!(hreadyout === 1'b1 && hresp === 1'b1 && irq === 1'b0))
+          report($sformatf("ERROR response cut by the reset: hreadyout %b, hresp %b, ahb_irq %b", hreadyout, hresp,
+                           irq));
+      end else if (active && !(hreadyout === 1'b1 && hresp === 1'b0 && irq === 1'b0)) begin
         report($sformatf("hreadyout %b, hresp %b, ahb_irq %b while the slave is in reset", hreadyout, hresp, irq));
+      end
       data_phase = 0;
       error_first = 0;
       edges_since_reset = 0;

@@ -3662,6 +3662,58 @@ module tb_kathakali_eqt;
     end
   endtask
 
+  // rst_fab_n at eight phases of a clk_fab cycle in back-to-back halfword reads
+  // Each takes the two-cycle ERROR response. A read whose address phase the slave samples by the
+  // second clk_fab edge after the fall gets the whole ERROR response, even when its second cycle
+  // falls at the third edge, where the slave enters reset. Every later one completes with OKAY.
+  task automatic reset_fab_error_phases();
+    int cut;
+    cut = 0;
+    for (int step = 0; step < 8; step++) begin
+      real base;
+      int  caught;
+      begin_stage($sformatf("rst_fab_n at phase %0d/8 in ERROR responses", step));
+      @(posedge clk_fab);
+      base = $realtime;
+      for (int n = 0; n < 8; n++) begin
+        xfer_set(n, REG_ID, 0, 0);
+        xfer_size[n] = 3'd1;
+      end
+      fork
+        begin
+          wait_until(base + (7.0 + real'(step) / 4.0) * 2.0 * core_period + 0.137);
+          drive_reset(2, 0);
+        end
+        ahb_run(8);
+      join
+      caught = 0;
+      for (int n = 0; n < 8; n++) begin
+        int   edge_number;
+        logic expected;
+        edge_number = int'((xfer_time[n] - DRIVE - fab_edge_before_fall) / (2.0 * core_period));
+        if (xfer_time[n] < rst_fab_fall)
+          edge_number = 0;
+        expected = edge_number <= 2;
+        if (edge_number == 2)
+          cut++;
+        if (edge_number > 2)
+          caught++;
+        if (xfer_resp[n] !== expected || (!expected && xfer_rdata[n] !== 32'h0))
+          error($sformatf("halfword read %0d sampled at clk_fab edge %0d after rst_fab_n gave %h, response %b",
+                          n, edge_number, xfer_rdata[n], xfer_resp[n]));
+      end
+      if (caught == 0)
+        error("no halfword read was sampled in rst_fab_n");
+      wait_until(rst_fab_fall + reset_minimum(2) + 0.1);
+      drive_reset(2, 1);
+      wait_fab(4);
+      bench_config();
+    end
+    progress($sformatf("%0d ERROR responses had their second cycle at the edge that resets the slave", cut));
+    if (cut == 0)
+      error("no ERROR response met the edge that resets the slave");
+  endtask
+
   task automatic test_resets();
     watchdog_us = 3000.0;
     bench_setup();
@@ -3675,6 +3727,7 @@ module tb_kathakali_eqt;
     reset_ts_without_sync();
     reset_core_phases();
     reset_fab_phases();
+    reset_fab_error_phases();
   endtask
 
   // ---------------------------------------------------------------------------------------------
