@@ -114,8 +114,8 @@ Ports
 
 Every output is driven from a register of its own clock, except scan_out, which is a chain's last
 register gated by test_mode. Transfers follow the usual valid/ready rule: a word moves at a rising
-edge with both high. dm_valid never falls without a transfer, and dm_data is stable while
-dm_valid is high.
+edge with both high. dm_valid never falls without a transfer, except at edge 3 after rst_core_n
+falls (see `Ports around a reset`_), and dm_data is stable while dm_valid is high.
 
 AHB address map
 ---------------
@@ -367,7 +367,8 @@ takes no transfer.
    * - dm_valid, dm_data, dm_ready
      - Words offered up to edge 3 after rst_core_n falls are whole and may be taken. The rest of
        the symbol is lost.
-     - dm_valid is low.
+     - dm_valid is low. A word not taken by edge 3 is withdrawn there, and dm_valid falls
+       without a transfer.
      - The write side of the FIFO drops bins until the handshake has completed and a new symbol
        starts.
    * - ahb_*

@@ -3297,6 +3297,43 @@ module tb_kathakali_eqt;
     expect_reg(REG_DROP_COUNT, 32'hFFFF, 400, "DROP_COUNT for the symbol after rst_core_n");
   endtask
 
+  // rst_core_n while both lanes offer a word that the demapper does not take
+  // dm_valid holds with its word at the first two clk_core edges after the fall and falls at the
+  // third, without a transfer, because the lanes are in reset from there.
+  task automatic reset_core_words_waiting();
+    logic [1:0] seen [3];
+    begin_stage("rst_core_n with words waiting");
+    ready_mode = 2;
+    ready_manual = 2'b00;
+    bins_clear();
+    bins_range(0, 15);
+    simple_frame(ts_count + 12, 0, 1, 1, 0, 143, 1);
+    while (dm_valid !== 2'b11)
+      @(posedge clk_core);
+    wait_core(3);
+    drive_reset(0, 0);
+    map_flush();
+    for (int edge_index = 0; edge_index < 3; edge_index++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      seen[edge_index] = dm_valid;
+    end
+    progress($sformatf("dm_valid launched at clk_core edges 1 to 3 after rst_core_n: %b %b %b", seen[0], seen[1],
+                       seen[2]));
+    if (seen[0] !== 2'b11 || seen[1] !== 2'b11 || seen[2] !== 2'b00)
+      error($sformatf("dm_valid %b %b %b at edges 1 to 3 after rst_core_n with dm_ready low, expected 11 11 00",
+                      seen[0], seen[1], seen[2]));
+    wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+    drive_reset(0, 1);
+    ready_mode = 0;
+    wait_core(40);
+    if (dm_valid !== 2'b00)
+      error("a lane offers a word from before rst_core_n");
+    timestamp_settle("after rst_core_n");
+    lanes_drain(2000);
+    check_frame(ts_count + 12, 144);
+  endtask
+
   logic [15:0] kept_addr [$];
   logic [31:0] kept_value [$];
 
@@ -3720,6 +3757,7 @@ module tb_kathakali_eqt;
     bench_config();
     config_write(REG_SYMBOL_HALF, 16);
     reset_core_in_traffic();
+    reset_core_words_waiting();
     reset_core_quiet();
     reset_smp_in_traffic();
     reset_fab_in_traffic();
