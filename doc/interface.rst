@@ -339,7 +339,8 @@ edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
      - 4 clk_ts cycles (390.6 ns)
 
 An SRAM word written in the cycle in which rst_core_n takes effect holds either its old value or
-the value of that write, and no other word changes. Registers that clk_fab reads from clk_core
+the value of that write, and no other word changes. An AHB read that meets that write is repeated
+like any other. Registers that clk_fab reads from clk_core
 (STATUS, IRQ_STATUS, REPORT_STATUS, the counts and TIMESTAMP) take their reset values at edge 4 of
 rst_core_n. An AHB read whose value is sampled at that edge or later returns the reset value, and
 an earlier one the value before the reset.

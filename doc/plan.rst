@@ -518,6 +518,9 @@ the setup and hold window of edge 1.
    * - every clk_fab register
      - synchronous
      - edge 3
+   * - the AHB slave's clk_core copies of the port-0 writes, and ``hit_last``
+     - none, reloaded at every edge
+     - (never)
 
 Four rules follow from the hazards of a reset that acts between clock edges.
 
@@ -528,7 +531,9 @@ Four rules follow from the hazards of a reset that acts between clock edges.
 - clk_core and clk_fab read each other's registers without synchronizers: configuration and
   posted writes in one direction, status, counts, frozen, TIMESTAMP and the report-half state in
   the other. Each of these resets synchronously, so a reset of one domain changes what the other
-  samples only at a clock edge, on a path timed like any other between the two clocks.
+  samples only at a clock edge, on a path timed like any other between the two clocks. The
+  collision copies in the AHB slave have no reset and follow the port-0 pins at every edge, so
+  the last write, latched at edge 4, is still compared with a port-1 read.
 - A port's handshake register takes its reset value at the edge after which the logic behind the
   port is in reset, so no port takes a transfer while that logic is in reset. In clk_core the port
   registers reset from the second register, one edge ahead of the logic.

@@ -3062,12 +3062,97 @@ module tb_kathakali_eqt;
     sweep_result(names[2], hits[2], SWEEP_HITS);
   endtask
 
+  // Sweep a read over the write-back that rst_core_n lets through last
+  // A preamble bin's write-back is latched nine clk_core edges after its word is taken, and the
+  // reset falls so that this is edge 4, where the SRAM controls take their reset values. The
+  // collision compare works on copies of the port-0 writes, which must still hold that write.
+  // The read moves in 8 steps of one clk_core cycle, so exactly two reads meet the write.
+  task automatic bank_reset_compare();
+    int hits;
+    begin_stage("AHB reads against the last write-back before rst_core_n");
+    hits = 0;
+    for (int step = 0; step < 8; step++) begin
+      int          k;
+      int unsigned count;
+      int          waits;
+      logic        resp;
+      logic [31:0] old_value;
+      logic [31:0] weight;
+      logic [31:0] value;
+      logic [31:0] final_value;
+      real         taken;
+      real         written;
+      k = 4 * (200 + 3 * step) + step % 4;
+      ahb_read(MEM_COEF + 16'(4 * k), old_value);
+
+      // One preamble bin behind an unassigned bin that starts the symbol
+      count = ts_count + 12;
+      bins_clear();
+      bin_add(0, 0);
+      bin_add(k, 0);
+      weight = preamble_weight(k, bin_i[1], bin_q[1]);
+      fb_count = 1;
+      burst_set(0, k / 8, k / 8, 188, 6, 1, 0);
+      build_map(1, 1, start_for(count));
+      push_map();
+      expect_bins(1, 0, 1);
+      fork
+        symbol_at(count);
+      join_none
+      taken = 0.0;
+      while (taken == 0.0) begin
+        @(posedge clk_core);
+        if (dm_valid[k % 2] === 1'b1 && dm_ready[k % 2] === 1'b1 && dm_data[48 * (k % 2) + 5 +: 11] === 11'(k))
+          taken = $realtime;
+      end
+
+      // Reset so that the write-back falls at edge 4, and read across it
+      written = taken + 9.0 * core_period;
+      fork
+        begin
+          wait_until(written - 3.5 * core_period);
+          drive_reset(0, 0);
+          map_flush();
+          wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+          drive_reset(0, 1);
+        end
+        begin
+          wait_until(written - (8.5 - real'(step)) * core_period);
+          ahb_single(MEM_COEF + 16'(4 * k), 0, 0, 3'd2, value, resp, waits);
+        end
+      join
+      if (core_edge_before_fall + 4.0 * core_period - written > 0.01 ||
+          written - core_edge_before_fall - 4.0 * core_period > 0.01)
+        error("the write-back is not at the fourth clk_core edge after rst_core_n");
+      wait_core(20);
+      drop_lossy();
+      timestamp_settle("after rst_core_n");
+      ahb_read(MEM_COEF + 16'(4 * k), final_value);
+      if (final_value !== weight)
+        error($sformatf("bank word %0d holds %h after its write-back at edge 4 of rst_core_n, not %h", k,
+                        final_value, weight));
+      if (resp !== 1'b0)
+        error("bank read got ERROR");
+      if (waits == 4) begin
+        hits++;
+        if (value !== weight)
+          error($sformatf("bank word %0d read with the extra wait state gave %h, not the new %h", k, value, weight));
+      end else if (waits != 3) begin
+        error($sformatf("bank word %0d read took %0d wait states", k, waits));
+      end else if (value !== old_value && value !== weight) begin
+        error($sformatf("bank word %0d read as %h, neither %h nor %h", k, value, old_value, weight));
+      end
+    end
+    sweep_result("write-back at edge 4 of rst_core_n", hits, SWEEP_HITS);
+  endtask
+
   task automatic test_compare();
     watchdog_us = 3000.0;
     bench_setup();
     bank_compare();
     map_compare();
     report_compare();
+    bank_reset_compare();
   endtask
 
   // ---------------------------------------------------------------------------------------------
