@@ -253,3 +253,66 @@ Second review
      - None needed: each minislot's context has five bits, and bit 4 marks it assigned
        (``map_loader``, ``classifier``). Bins of unassigned minislots are dropped and counted.
      - bench mapcases (frames of 16 bursts with unassigned minislots between their runs)
+
+Review of the clocked resets
+----------------------------
+
+The clocked resets of S3 were reviewed again against the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - rst_core_n lasts four clk_core cycles and one edge is lost to metastability, with the FIFO
+       empty and both pointers at 5. The read side samples the write side 48.8 ns after read_live
+       falls, before the flush has come back, so it takes write_live high with pointer 5,
+       delivers five rows from before the reset, and the pointers disagree until they wrap.
+     - serious
+     - rst_core_n lasts at least six clk_core cycles (73.2 ns). The read side's first sample comes
+       at least the pin's low time after read_live falls, and the flush takes at most 71.4 ns
+       (:doc:`interface`, Resets). The handshake is unchanged.
+     - the worst-case sum in :doc:`interface`, which zero-delay simulation cannot show; bench
+       sweep (rst_core_n at the minimum with both pointers at 5, at ten clk_smp phases). Cut to
+       one clk_core cycle, that stage drops 64 stale bins in eight of its ten steps
+   * - C2
+     - Software reads a word that port 0 writes at edge 4 of rst_core_n, the last write that the
+       reset lets through. Had the AHB slave's copies of the port-0 writes and ``hit_last`` reset
+       at that edge, as the reset table implied, the compare would miss the write.
+     - moderate
+     - None needed in the RTL: the copies and ``hit_last`` have no reset and reload at every
+       clk_core edge (``ahb_slave``). The reset table in :doc:`plan` now names them.
+     - bench compare (a read swept over a write-back latched at edge 4: two reads with the extra
+       wait state and the new weight; with a reset added to the copies or to ``hit_last``, none)
+   * - C3
+     - rst_ts_n restarted the count at 0 and raised the flag three edges later, so maps were
+       judged on a count unrelated to system time. A map just under 2**31 counts ahead was
+       discarded as late, and maps due soon waited until the next ts_sync while their bins were
+       dropped.
+     - moderate
+     - After rst_ts_n the flag stays low until ts_sync restarts the count (``timestamp``), so no
+       map is taken or discarded meanwhile. ts_sync must come at edge 4 or later after the
+       release.
+     - bench resets (rst_ts_n without ts_sync: flag low for 40 clk_ts cycles, TIMESTAMP held, the
+       waiting map kept; before the fix the flag rose and the map was discarded as late)
+   * - C4
+     - A halfword read whose address phase is sampled at clk_fab edge 2 after rst_fab_n falls
+       gets its first ERROR cycle, and the reset at edge 3 turns the second into OKAY, against
+       AHB-Lite's two-cycle ERROR.
+     - low
+     - ahb_hresp takes the ERROR state at the reset edge, so a cut response ends with its second
+       cycle. ahb_hreadyout stays high in reset, as AHB-Lite asks.
+     - bench resets (rst_fab_n at eight phases in halfword reads, with the AHB monitor demanding
+       the second cycle in reset; four phases failed before the fix)
+   * - C5
+     - With dm_ready low and a word waiting, dm_valid falls at edge 3 after rst_core_n without a
+       transfer, which the Ports rule said never happens.
+     - low
+     - The Ports rule in :doc:`interface` names the exception at edge 3. The design is unchanged.
+     - bench resets (dm_ready low on both lanes across rst_core_n: dm_valid 11, 11 and 00 at edges
+       1 to 3) and the lane monitor in every run
