@@ -340,10 +340,10 @@ edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
 
 An SRAM word written in the cycle in which rst_core_n takes effect holds either its old value or
 the value of that write, and no other word changes. An AHB read that meets that write is repeated
-like any other. Registers that clk_fab reads from clk_core
-(STATUS, IRQ_STATUS, REPORT_STATUS, the counts and TIMESTAMP) take their reset values at edge 4 of
-rst_core_n. An AHB read whose value is sampled at that edge or later returns the reset value, and
-an earlier one the value before the reset.
+like any other. Registers that clk_fab reads from clk_core (STATUS, IRQ_STATUS, REPORT_STATUS,
+the counts and TIMESTAMP) take their reset values at edge 4 of rst_core_n. An AHB read whose
+value is sampled at that edge or later returns the reset value, and an earlier one the value
+before the reset.
 
 Ports around a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -432,8 +432,8 @@ flush takes at most 71.4 ns:
    * - clk_core skew between read_live and the synchronizer
      - 0.60
 
-Six clk_core cycles (73.2 ns) cover it. read_live then stays low until three edges after the
-reset ends, so clk_smp sees the flush request whatever the phase.
+Six clk_core cycles (73.2 ns) cover it. read_live itself stays low until edge 6 after the rise at
+the earliest, 97.7 ns or more, which clk_smp cannot miss.
 
 Test mode
 ---------
