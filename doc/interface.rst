@@ -114,8 +114,8 @@ Ports
 
 Every output is driven from a register of its own clock, except scan_out, which is a chain's last
 register gated by test_mode. Transfers follow the usual valid/ready rule: a word moves at a rising
-edge with both high. dm_valid never falls without a transfer, and dm_data is stable while
-dm_valid is high.
+edge with both high. dm_valid never falls without a transfer, except at edge 3 after rst_core_n
+falls (see `Ports around a reset`_), and dm_data is stable while dm_valid is high.
 
 AHB address map
 ---------------
@@ -319,7 +319,7 @@ edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
        unit state (queue ownership, counts), status and counters, FIFO read side (the write side
        is flushed through the handshake)
      - SRAM contents, configuration registers, the clk_ts count
-     - 4 clk_core cycles (48.8 ns)
+     - 6 clk_core cycles (73.2 ns)
    * - rst_smp_n
      - from the fall to edge 2 after the rise
      - FIFO write side and pair packer. The FIFO is flushed through the handshake, and the read
@@ -333,15 +333,17 @@ edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
      - 4 clk_fab cycles (97.7 ns)
    * - rst_ts_n
      - from the fall to edge 2 after the rise
-     - timestamp counter and its valid flag. No map becomes current until the flag is high again.
+     - timestamp counter and its valid flag, which stays low until the next ts_sync. While it is
+       low no map becomes current or is discarded as late.
      - everything else, including the current map
      - 4 clk_ts cycles (390.6 ns)
 
 An SRAM word written in the cycle in which rst_core_n takes effect holds either its old value or
-the value of that write, and no other word changes. Registers that clk_fab reads from clk_core
-(STATUS, IRQ_STATUS, REPORT_STATUS, the counts and TIMESTAMP) take their reset values at edge 4 of
-rst_core_n. An AHB read whose value is sampled at that edge or later returns the reset value, and
-an earlier one the value before the reset.
+the value of that write, and no other word changes. An AHB read that meets that write is repeated
+like any other. Registers that clk_fab reads from clk_core (STATUS, IRQ_STATUS, REPORT_STATUS,
+the counts and TIMESTAMP) take their reset values at edge 4 of rst_core_n. An AHB read whose
+value is sampled at that edge or later returns the reset value, and an earlier one the value
+before the reset.
 
 Ports around a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -366,7 +368,8 @@ takes no transfer.
    * - dm_valid, dm_data, dm_ready
      - Words offered up to edge 3 after rst_core_n falls are whole and may be taken. The rest of
        the symbol is lost.
-     - dm_valid is low.
+     - dm_valid is low. A word not taken by edge 3 is withdrawn there, and dm_valid falls
+       without a transfer.
      - The write side of the FIFO drops bins until the handshake has completed and a new symbol
        starts.
    * - ahb_*
@@ -375,7 +378,8 @@ takes no transfer.
      - ahb_hreadyout is 1, ahb_hresp is 0 (OKAY) and ahb_irq is 0, as AHB-Lite asks of a slave
        in reset. A transfer completes with OKAY in one cycle, a read returns 0 and a write has
        no effect. A transfer still in its wait states at edge 3 completes in the same way at
-       edge 4.
+       edge 4, except that an ERROR response whose first cycle ends at edge 3 ends at edge 4
+       with its second cycle (ahb_hreadyout 1, ahb_hresp 1).
      - A transfer whose address phase is sampled at edge 1 or 2 after rst_fab_n rises is
        ignored in the same way. Start the first transfer so that its address phase falls at
        edge 3 or later.
@@ -387,21 +391,49 @@ takes no transfer.
    * - ts_sync
      - The count stops at the fall of rst_ts_n.
      - ts_sync is ignored.
-     - The count starts from 0 and its flag rises three edges later. The outcome of ts_sync at
-       edge 1 is not specified.
+     - The count starts from 0, but its flag stays low until ts_sync and rises six edges after
+       it. ts_sync is ignored up to edge 2 after rst_ts_n rises, and at edge 3 too if the pin
+       rose within the setup and hold window of edge 1, so send it at edge 4 or later.
 
 Resets may be applied together, in any order and from any state, and each completes its own part
 independently.
 
-Each minimum length is four cycles of the slowest clock that must see the reset. For rst_core_n
-and rst_fab_n the synchronizer then samples the low pin at three edges or more, one of which may
-be lost to metastability, so every synchronous register sees the reset at one edge at least. After
-rst_core_n, read_live stays low from edge 3 until three edges after the reset ends, long enough
-for clk_smp to see the flush. After rst_smp_n, clk_core must see write_live low, so rst_smp_n
-lasts four clk_core cycles, five clk_smp cycles. write_live then stays low for at least 68 ns,
-which the clk_core synchronizer samples at four edges or more even when its bound of 9.77 ns is
-taken up entirely. rst_ts_n keeps the timestamp's flag low from the fall until three clk_ts edges
-after the reset ends.
+Each minimum length is at least four cycles of the slowest clock that must see the reset. For
+rst_core_n and rst_fab_n the synchronizer then samples the low pin at three edges or more, one of
+which may be lost to metastability, so every synchronous register sees the reset at one edge at
+least. After rst_smp_n, clk_core must see write_live low, so rst_smp_n lasts four clk_core
+cycles, five clk_smp cycles. write_live then stays low for at least 68 ns, which the clk_core
+synchronizer samples at four edges or more even when its bound of 9.77 ns is taken up entirely.
+rst_ts_n keeps the timestamp's flag low from the fall until six clk_ts edges after the next
+ts_sync, which clk_core cannot miss.
+
+rst_core_n must also outlast the FIFO flush that it starts. read_live falls after edge 3 of the
+fall, and the read side's synchronizers take their first sample of the write side at edge 4
+after the rise, which comes at least the pin's low time later. The write side's flush must have
+reached clk_core by then. Otherwise the read side, whose pointer is 0 after the reset, takes a
+write pointer from before the reset and delivers stale rows until the two pointers meet. The
+flush takes at most 71.4 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (ns)
+   * - read_live falls, on an internal reset timed as a single-cycle path
+     - 12.21
+   * - read_live reaches the clk_smp synchronizer (crossing bound)
+     - 9.77
+   * - the first stage takes it at the next edge, or one edge later if that sample is lost
+     - 19.53
+   * - the second stage holds it, and the write side flushes at the next edge
+     - 19.53
+   * - write_live and the cleared pointer reach the clk_core synchronizer
+     - 9.77
+   * - clk_core skew between read_live and the synchronizer
+     - 0.60
+
+Six clk_core cycles (73.2 ns) cover it. read_live itself stays low until edge 6 after the rise at
+the earliest, 97.7 ns or more, which clk_smp cannot miss.
 
 Test mode
 ---------

@@ -446,8 +446,9 @@ The timestamp counts clk_ts cycles in 32 bits. A clk_ts edge with ts_sync high r
 so that the count always equals the number of clk_ts edges since that edge. The count crosses into
 clk_core as a Gray code with a valid flag. The flag is low from the ts_sync edge until six edges
 later, and the count jumps in the middle of that time. A reset of either side clears the flag.
-After rst_ts_n the count starts from 0 and the flag rises three edges after the reset ends. While it
-is low, TIMESTAMP holds its last value and STATUS.TIMESTAMP_VALID is low.
+After rst_ts_n the count starts from 0, but the flag stays low until ts_sync restarts it, because
+a count from the reset is not system time. It then rises six edges after that ts_sync edge. While
+the flag is low, TIMESTAMP holds its last value and STATUS.TIMESTAMP_VALID is low.
 
 Throughput and latency
 ----------------------
@@ -517,6 +518,9 @@ the setup and hold window of edge 1.
    * - every clk_fab register
      - synchronous
      - edge 3
+   * - the AHB slave's clk_core copies of the port-0 writes, and ``hit_last``
+     - none, reloaded at every edge
+     - (never)
 
 Four rules follow from the hazards of a reset that acts between clock edges.
 
@@ -527,7 +531,9 @@ Four rules follow from the hazards of a reset that acts between clock edges.
 - clk_core and clk_fab read each other's registers without synchronizers: configuration and
   posted writes in one direction, status, counts, frozen, TIMESTAMP and the report-half state in
   the other. Each of these resets synchronously, so a reset of one domain changes what the other
-  samples only at a clock edge, on a path timed like any other between the two clocks.
+  samples only at a clock edge, on a path timed like any other between the two clocks. The
+  collision copies in the AHB slave have no reset and follow the port-0 pins at every edge, so
+  the last write, latched at edge 4, is still compared with a port-1 read.
 - A port's handshake register takes its reset value at the edge after which the logic behind the
   port is in reset, so no port takes a transfer while that logic is in reset. In clk_core the port
   registers reset from the second register, one edge ahead of the logic.
@@ -560,7 +566,9 @@ handshake.
    treats the FIFO as empty and lowers read_live. When it sees write_live high with read_live low,
    it raises read_live.
 3. After a read-side reset read_live is low. The write side, seeing read_live fall while it is
-   live, lowers write_live, clears its pointer and drops bins, and step 1 follows.
+   live, lowers write_live, clears its pointer and drops bins, and step 1 follows. rst_core_n
+   lasts until this flush has reached clk_core (see :doc:`interface`), so the first write
+   pointer that the read side samples after its reset is 0.
 
 Pointers are used only while both flags are high, so a pointer that jumps in reset is never read.
 A reset on one side moves its flag and its Gray count at the same instant, so one clock edge can

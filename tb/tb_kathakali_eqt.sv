@@ -415,10 +415,11 @@ module tb_kathakali_eqt;
   real  rst_fab_rise;
   real  fab_edge_before_fall;
 
-  // rst_smp_n must last four clk_core cycles, since the read side must see the flush
+  // rst_core_n must outlast the FIFO flush that it starts, and rst_smp_n must last four clk_core
+  // cycles, since the read side must see the flush
   function automatic real reset_minimum(input int domain);
     case (domain)
-      0: return 4.0 * core_period;
+      0: return 6.0 * core_period;
       1: return 5.0 * smp_period;
       2: return 8.0 * core_period;
       default: return 4.0 * ts_period;
@@ -3061,12 +3062,97 @@ module tb_kathakali_eqt;
     sweep_result(names[2], hits[2], SWEEP_HITS);
   endtask
 
+  // Sweep a read over the write-back that rst_core_n lets through last
+  // A preamble bin's write-back is latched nine clk_core edges after its word is taken, and the
+  // reset falls so that this is edge 4, where the SRAM controls take their reset values. The
+  // collision compare works on copies of the port-0 writes, which must still hold that write.
+  // The read moves in 8 steps of one clk_core cycle, so exactly two reads meet the write.
+  task automatic bank_reset_compare();
+    int hits;
+    begin_stage("AHB reads against the last write-back before rst_core_n");
+    hits = 0;
+    for (int step = 0; step < 8; step++) begin
+      int          k;
+      int unsigned count;
+      int          waits;
+      logic        resp;
+      logic [31:0] old_value;
+      logic [31:0] weight;
+      logic [31:0] value;
+      logic [31:0] final_value;
+      real         taken;
+      real         written;
+      k = 4 * (200 + 3 * step) + step % 4;
+      ahb_read(MEM_COEF + 16'(4 * k), old_value);
+
+      // One preamble bin behind an unassigned bin that starts the symbol
+      count = ts_count + 12;
+      bins_clear();
+      bin_add(0, 0);
+      bin_add(k, 0);
+      weight = preamble_weight(k, bin_i[1], bin_q[1]);
+      fb_count = 1;
+      burst_set(0, k / 8, k / 8, 188, 6, 1, 0);
+      build_map(1, 1, start_for(count));
+      push_map();
+      expect_bins(1, 0, 1);
+      fork
+        symbol_at(count);
+      join_none
+      taken = 0.0;
+      while (taken == 0.0) begin
+        @(posedge clk_core);
+        if (dm_valid[k % 2] === 1'b1 && dm_ready[k % 2] === 1'b1 && dm_data[48 * (k % 2) + 5 +: 11] === 11'(k))
+          taken = $realtime;
+      end
+
+      // Reset so that the write-back falls at edge 4, and read across it
+      written = taken + 9.0 * core_period;
+      fork
+        begin
+          wait_until(written - 3.5 * core_period);
+          drive_reset(0, 0);
+          map_flush();
+          wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+          drive_reset(0, 1);
+        end
+        begin
+          wait_until(written - (8.5 - real'(step)) * core_period);
+          ahb_single(MEM_COEF + 16'(4 * k), 0, 0, 3'd2, value, resp, waits);
+        end
+      join
+      if (core_edge_before_fall + 4.0 * core_period - written > 0.01 ||
+          written - core_edge_before_fall - 4.0 * core_period > 0.01)
+        error("the write-back is not at the fourth clk_core edge after rst_core_n");
+      wait_core(20);
+      drop_lossy();
+      timestamp_settle("after rst_core_n");
+      ahb_read(MEM_COEF + 16'(4 * k), final_value);
+      if (final_value !== weight)
+        error($sformatf("bank word %0d holds %h after its write-back at edge 4 of rst_core_n, not %h", k,
+                        final_value, weight));
+      if (resp !== 1'b0)
+        error("bank read got ERROR");
+      if (waits == 4) begin
+        hits++;
+        if (value !== weight)
+          error($sformatf("bank word %0d read with the extra wait state gave %h, not the new %h", k, value, weight));
+      end else if (waits != 3) begin
+        error($sformatf("bank word %0d read took %0d wait states", k, waits));
+      end else if (value !== old_value && value !== weight) begin
+        error($sformatf("bank word %0d read as %h, neither %h nor %h", k, value, old_value, weight));
+      end
+    end
+    sweep_result("write-back at edge 4 of rst_core_n", hits, SWEEP_HITS);
+  endtask
+
   task automatic test_compare();
     watchdog_us = 3000.0;
     bench_setup();
     bank_compare();
     map_compare();
     report_compare();
+    bank_reset_compare();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3294,6 +3380,43 @@ module tb_kathakali_eqt;
     symbol_at(base + 180);
     lanes_drain(4000);
     expect_reg(REG_DROP_COUNT, 32'hFFFF, 400, "DROP_COUNT for the symbol after rst_core_n");
+  endtask
+
+  // rst_core_n while both lanes offer a word that the demapper does not take
+  // dm_valid holds with its word at the first two clk_core edges after the fall and falls at the
+  // third, without a transfer, because the lanes are in reset from there.
+  task automatic reset_core_words_waiting();
+    logic [1:0] seen [3];
+    begin_stage("rst_core_n with words waiting");
+    ready_mode = 2;
+    ready_manual = 2'b00;
+    bins_clear();
+    bins_range(0, 15);
+    simple_frame(ts_count + 12, 0, 1, 1, 0, 143, 1);
+    while (dm_valid !== 2'b11)
+      @(posedge clk_core);
+    wait_core(3);
+    drive_reset(0, 0);
+    map_flush();
+    for (int edge_index = 0; edge_index < 3; edge_index++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      seen[edge_index] = dm_valid;
+    end
+    progress($sformatf("dm_valid launched at clk_core edges 1 to 3 after rst_core_n: %b %b %b", seen[0], seen[1],
+                       seen[2]));
+    if (seen[0] !== 2'b11 || seen[1] !== 2'b11 || seen[2] !== 2'b00)
+      error($sformatf("dm_valid %b %b %b at edges 1 to 3 after rst_core_n with dm_ready low, expected 11 11 00",
+                      seen[0], seen[1], seen[2]));
+    wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+    drive_reset(0, 1);
+    ready_mode = 0;
+    wait_core(40);
+    if (dm_valid !== 2'b00)
+      error("a lane offers a word from before rst_core_n");
+    timestamp_settle("after rst_core_n");
+    lanes_drain(2000);
+    check_frame(ts_count + 12, 144);
   endtask
 
   logic [15:0] kept_addr [$];
@@ -3552,6 +3675,40 @@ module tb_kathakali_eqt;
     config_check("after rst_ts_n");
   endtask
 
+  // rst_ts_n with no ts_sync after it
+  // The count restarts from 0, which is not system time, so the flag must stay low until the next
+  // ts_sync. A map just under 2**31 counts ahead of system time waits, but on the restarted count
+  // it would wrap and be discarded as late.
+  task automatic reset_ts_without_sync();
+    logic [31:0] held;
+    logic [31:0] stamp;
+    begin_stage("rst_ts_n without ts_sync");
+    while (ts_count < 400)
+      wait_ts(1);
+    fb_count = 1;
+    burst_set(0, 0, 3, 162, 6, 1, 0);
+    build_map(1, 1, start_for(ts_count) + 32'h7FFF_FF9C);
+    push_map();
+    wait_core(120);
+    expect_reg(REG_STATUS, 32'h3C02, 32'h0C00, "STATUS with a map waiting before rst_ts_n");
+    ahb_read(REG_TIMESTAMP, held);
+    pulse_reset(3, reset_minimum(3) + 0.1);
+    wait_ts(40);
+    expect_reg(REG_STATUS, 32'h3C02, 32'h0800, "STATUS 40 clk_ts cycles after rst_ts_n without ts_sync");
+    ahb_read(REG_TIMESTAMP, stamp);
+    if (stamp - held > 8)
+      error($sformatf("TIMESTAMP moved from %0d to %0d after rst_ts_n without ts_sync", held, stamp));
+
+    // ts_sync makes the count valid again, and rst_core_n drops the map
+    pulse_ts_sync();
+    timestamp_lock();
+    pulse_reset(0, reset_minimum(0) + 0.1);
+    wait_core(20);
+    reg_write(REG_STATUS, 32'hF);
+    timestamp_settle("after rst_core_n");
+    check_frame(ts_count + 12, 163);
+  endtask
+
   // rst_core_n at eight phases of a clk_core cycle in a MAP stream
   // The loader takes the words of the first three edges after the fall and refuses every later
   // one, whatever the phase. A reset that reached the loader between edges would stop it early.
@@ -3627,18 +3784,73 @@ module tb_kathakali_eqt;
     end
   endtask
 
+  // rst_fab_n at eight phases of a clk_fab cycle in back-to-back halfword reads
+  // Each takes the two-cycle ERROR response. A read whose address phase the slave samples by the
+  // second clk_fab edge after the fall gets the whole ERROR response, even when its second cycle
+  // falls at the third edge, where the slave enters reset. Every later one completes with OKAY.
+  task automatic reset_fab_error_phases();
+    int cut;
+    cut = 0;
+    for (int step = 0; step < 8; step++) begin
+      real base;
+      int  caught;
+      begin_stage($sformatf("rst_fab_n at phase %0d/8 in ERROR responses", step));
+      @(posedge clk_fab);
+      base = $realtime;
+      for (int n = 0; n < 8; n++) begin
+        xfer_set(n, REG_ID, 0, 0);
+        xfer_size[n] = 3'd1;
+      end
+      fork
+        begin
+          wait_until(base + (7.0 + real'(step) / 4.0) * 2.0 * core_period + 0.137);
+          drive_reset(2, 0);
+        end
+        ahb_run(8);
+      join
+      caught = 0;
+      for (int n = 0; n < 8; n++) begin
+        int   edge_number;
+        logic expected;
+        edge_number = int'((xfer_time[n] - DRIVE - fab_edge_before_fall) / (2.0 * core_period));
+        if (xfer_time[n] < rst_fab_fall)
+          edge_number = 0;
+        expected = edge_number <= 2;
+        if (edge_number == 2)
+          cut++;
+        if (edge_number > 2)
+          caught++;
+        if (xfer_resp[n] !== expected || (!expected && xfer_rdata[n] !== 32'h0))
+          error($sformatf("halfword read %0d sampled at clk_fab edge %0d after rst_fab_n gave %h, response %b",
+                          n, edge_number, xfer_rdata[n], xfer_resp[n]));
+      end
+      if (caught == 0)
+        error("no halfword read was sampled in rst_fab_n");
+      wait_until(rst_fab_fall + reset_minimum(2) + 0.1);
+      drive_reset(2, 1);
+      wait_fab(4);
+      bench_config();
+    end
+    progress($sformatf("%0d ERROR responses had their second cycle at the edge that resets the slave", cut));
+    if (cut == 0)
+      error("no ERROR response met the edge that resets the slave");
+  endtask
+
   task automatic test_resets();
     watchdog_us = 3000.0;
     bench_setup();
     bench_config();
     config_write(REG_SYMBOL_HALF, 16);
     reset_core_in_traffic();
+    reset_core_words_waiting();
     reset_core_quiet();
     reset_smp_in_traffic();
     reset_fab_in_traffic();
     reset_ts_in_traffic();
+    reset_ts_without_sync();
     reset_core_phases();
     reset_fab_phases();
+    reset_fab_error_phases();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3694,6 +3906,39 @@ module tb_kathakali_eqt;
       end
   endtask
 
+  // rst_core_n at its minimum length with the FIFO empty and both pointers at 5
+  // The read side leaves reset with its pointer at 0. Had it sampled the write pointer before the
+  // write side's flush arrived, it would deliver five old pairs and then run through stale rows
+  // until the pointers met. Each step moves the reset by a tenth of a clk_smp cycle, and its
+  // frame of 69 pairs after the flush brings both pointers back to 5.
+  task automatic fifo_flush_sweep();
+    begin_stage("FIFO pointers to 5");
+    pulse_reset(0, reset_minimum(0) + 0.1);
+    map_flush();
+    wait_core(20);
+    timestamp_settle("after rst_core_n");
+    bins_clear();
+    bins_range(0, 9);
+    simple_frame(ts_count + 12, 0, 1, 1, 0, 186, 0);
+    lanes_drain(2000);
+    for (int step = 0; step < 10; step++) begin
+      begin_stage($sformatf("rst_core_n with the FIFO pointers at 5, step %0d", step));
+      @(posedge clk_smp);
+      #(real'(step) * smp_period / 10.0 + 0.137);
+      drive_reset(0, 0);
+      map_flush();
+      wait_until(rst_core_fall + reset_minimum(0) + 0.1);
+      drive_reset(0, 1);
+      wait_core(60);
+      expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "DROP_COUNT after rst_core_n with an empty FIFO");
+      timestamp_settle("after rst_core_n");
+      bins_clear();
+      bins_range(0, 137);
+      simple_frame(ts_count + 12, 0, 17, 1, 0, 187, 0);
+      lanes_drain(3000);
+    end
+  endtask
+
   // Reset clk_ts or clk_core at each half cycle around a timestamp change
   task automatic timestamp_crossing_sweep();
     for (int pass = 0; pass < 2; pass++)
@@ -3727,6 +3972,7 @@ module tb_kathakali_eqt;
         drive_reset(domain, 1);
         if (domain == 3) begin
           held_offset = ts_offset;
+          wait_ts(2);
           pulse_ts_sync();
           timestamp_lock();
           if (ts_offset < held_offset - 1 || ts_offset > held_offset + 1)
@@ -4073,6 +4319,7 @@ module tb_kathakali_eqt;
     bench_config();
     if (seed % 2 == 1) begin
       fifo_crossing_sweep();
+      fifo_flush_sweep();
       bank_write_sweep();
     end else begin
       timestamp_crossing_sweep();
