@@ -142,6 +142,8 @@ PLACE_TS_SQUARE ?= 200
 PLACE_TS_EDGE ?= 10
 
 # Checks
+# Asynchronous input pins, bounded by set_max_delay in the constraints
+CHECK_ASYNC_PORTS ?= rst_core_n rst_smp_n rst_fab_n rst_ts_n
 # Utilization at the floorplan may differ from FLOOR_UTILIZATION by this many
 # points, which whole rows and sites account for.
 CHECK_UTIL_TOLERANCE ?= 1.0

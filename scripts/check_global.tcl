@@ -72,20 +72,47 @@ foreach macro $macros {
 }
 
 # Check constraints: every endpoint timed
+# An endpoint fed only from the asynchronous reset pins passes when those pins
+# carry a set_max_delay, which is how the constraints bound them: OpenSTA
+# gives such a pin no arrival and lists the first synchronizer stage as
+# unconstrained.
 read_timing
 with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints
 }
+set async_ports $::env(CHECK_ASYNC_PORTS)
+set bounded {}
+foreach port $async_ports {
+  if {[llength [find_timing_paths -from [get_ports $port] -path_delay max]] > 0} {
+    lappend bounded $port
+  }
+}
 set unconstrained 0
+set excused 0
 foreach line [split $report "\n"] {
-  if {[regexp {^\s+\S+} $line]} {
+  if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+    continue
+  }
+  set sources {}
+  foreach start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] {
+    lappend sources [get_full_name $start]
+  }
+  set only_async [expr {[llength $sources] > 0}]
+  foreach source $sources {
+    if {$source ni $async_ports} {
+      set only_async 0
+    }
+  }
+  if {$only_async && [llength $bounded] == [llength $async_ports]} {
+    puts "note $endpoint is reached only from the bounded reset pins $sources"
+    incr excused
+  } else {
+    puts "unconstrained $endpoint"
     incr unconstrained
   }
 }
-if {$unconstrained > 0} {
-  puts [string range $report 0 2000]
-}
-result [expr {$unconstrained == 0}] "no unconstrained endpoint ($unconstrained)"
+result [expr {[llength $bounded] == [llength $async_ports]}] "reset pins with a bounded path ([join $bounded { }])"
+result [expr {$unconstrained == 0}] "no unconstrained endpoint ($unconstrained, $excused behind the reset pins)"
 
 puts "check: $failures failures"
 exit [expr {$failures > 0 ? 2 : 0}]
