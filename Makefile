@@ -74,7 +74,7 @@ define run
 endef
 
 .PHONY: views synth floorplan pdn scan global_place place cts shift_hold global_route detail_route eco final gds \
-  handoff power_sources signoff own_checks check_floorplan check_global ci tcl clean
+  handoff handoff_check power_sources signoff own_checks check_floorplan check_global ci tcl clean
 
 views: $(STAMPS)/views-$(VIEWS_HASH)
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
@@ -153,19 +153,45 @@ $(STAMPS)/sdc-$(SDC_HASH):
 	@touch $@
 
 # Hand-off views
-# GDS, abstract LEF, netlist, DEF and SDC come from the final stages; this adds
-# a SPEF and a Liberty timing model for each corner and mode.
+# Built from the final database into build/kathakali_eqt/handoff: the GDS,
+# the abstract, the netlist with and without supply pins, a SPEF at each RC
+# corner, the resolved SDC of each mode and a Liberty model for each corner
+# and mode. Each step is an OpenROAD session of its own (flow/handoff.tcl),
+# and every timing model loads one corner only.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RC := max nom min
 HANDOFF_MODES := func shift
 
+handoff_step = HANDOFF_STEP=$(1) $(2) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$(3).log 2>&1 \
+  || { echo "handoff: $(3) failed, see $(LOGS)/handoff_$(3).log"; exit 1; }; echo "handoff: $(3)"
+
 handoff: gds
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LOGS)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final_power.v $(HANDOFF_DIR)/$(DESIGN)_power.v
+	@$(call handoff_step,abstract,,abstract)
+	@for rc in $(HANDOFF_RC); do \
+	  $(call handoff_step,spef,HANDOFF_RC=$$rc,spef_$$rc); \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_step,sdc,HANDOFF_MODE=$$mode,sdc_$$mode); \
+	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$${mode}_$$corner.log 2>&1 \
-	      || { echo "handoff: $$mode $$corner failed, see $(LOGS)/handoff_$${mode}_$$corner.log"; exit 1; }; \
-	    echo "handoff: $$mode $$corner"; \
+	    $(call handoff_step,model,HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner,model_$${mode}_$$corner); \
 	  done; \
 	done
+	@ls -l $(HANDOFF_DIR)
+
+# Hand-off readback
+# Reads every view back in OpenROAD, KLayout and OpenSTA, and holds the
+# timing models at ss to the flat timing of the routed block.
+handoff_check:
+	tclsh scripts/handoff_check.tcl
 
 # Sign-off feed points
 # flow/pdn.tcl lists the strap ends; the sign-off configuration includes a
