@@ -1,7 +1,4 @@
 # Hand-off views
-# make handoff runs this file once for each step, and for the timing views
-# once for each corner and mode: with several corners loaded, a timing model
-# of the fast corner takes the slow corner's clock-to-output delays.
 source flow/common.tcl
 
 set step $::env(HANDOFF_STEP)
@@ -109,6 +106,8 @@ switch $step {
 
   model {
     # Write the timing model of one corner and mode
+    # Each corner has a session of its own: with several corners loaded, the
+    # fast model takes the slow corner's clock-to-output delays.
     set mode $::env(HANDOFF_MODE)
     set corner $::env(HANDOFF_CORNER)
     read_final $corner

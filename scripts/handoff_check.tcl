@@ -1,9 +1,5 @@
 #!/usr/bin/env tclsh
 # Hand-off view readback
-# Run by make handoff_check with tclsh, this file reads the views of
-# build/kathakali_eqt/handoff back in the tools that an integrator uses and
-# starts itself again inside OpenROAD (the abstract) and OpenSTA (Liberty,
-# SDC and flat timing) for each session.
 
 set design $::env(DESIGN)
 set handoff $::env(HANDOFF_DIR)
@@ -306,6 +302,7 @@ switch $role {
   }
 
   driver {
+    # Start this file again in OpenROAD or OpenSTA for each session
     file delete -force $work
     file mkdir $work
     set misses {}
@@ -596,6 +593,11 @@ print("gds empty %d" % sum(1 for cell in layout.each_cell() if cell.is_empty()))
             miss [format "%s %s %s: model %.4f ns, flat %.4f ns, %.4f apart (tolerance %.3f)" \
               $mode $port $check $model_slack $flat_slack $difference $tolerance]
           }
+        }
+      }
+      foreach port [dict keys $flat] {
+        if {$port ni [lmap row [read_rows $work/model_$mode.txt] {lindex $row 2}]} {
+          miss "$port is timed on the flat block but not on the model"
         }
       }
       write_rows $work/compare_$mode.txt $report

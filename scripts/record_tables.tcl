@@ -1,9 +1,8 @@
 #!/usr/bin/env tclsh
-# Run record tables of the hold share and the hold report
-# Reads the figures that scripts/area_report.tcl and scripts/hold_report.tcl
-# leave in build/kathakali_eqt/reports and prints them as reStructuredText.
-# Usage: tclsh scripts/record_tables.tcl [--full]
+# Run record tables of the hold share and hold report
 
+# Figures of scripts/area_report.tcl and scripts/hold_report.tcl
+# --full adds a table of every SRAM pin group of every macro.
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/kathakali_eqt"}]
 set reports $build/reports
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
