@@ -88,3 +88,21 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 650
      - 39 routing markers, 8 shorts; 1 m5.2 in sign-off DRC
      - about 100,000 cells, 48.95% with macros
+   * - ``09_rtl_check.rst``
+     - RTL fb2d434, synthesis 2f6cfe8
+     - synthesis and floorplan
+     -
+     -
+     -
+     -
+     -
+     - 86,674 synthesized; rtl check passes on that netlist
+   * - ``10_mapping_and_density.rst``
+     - RTL 3a27f57 to 0b95567, flow 2064668
+     - detailed placement and probe global routes
+     - -0.715 (8,000 ps map, density 0.55), -2.030 (density 0.33, run 11's placement)
+     -
+     -
+     - 15 (density 0.33, without timing weights); see run 11
+     -
+     - 80,990 synthesized, 559,835 um2 of cells
