@@ -22,7 +22,7 @@ module classifier (
     input  wire        map_write_valid,
     input  wire [7:0]  map_write_address,
     input  wire [31:0] map_write_data,
-    output wire        map_write_ready,
+    output reg         map_write_done,
     input  wire        pending_valid,
     input  wire [1:0]  pending_slot,
     input  wire [31:0] pending_start,
@@ -250,7 +250,17 @@ module classifier (
     assign map_ram_wmask = 4'b1111;
     assign map_ram_addr = lookup ? lookup_address : write_grant ? map_write_address : preload_address;
     assign map_ram_din = map_write_data;
-    assign map_write_ready = write_grant;
+
+    // Tell the loader of its write one cycle later
+    // The grant waits on the head's look-up, which starts at the FIFO at the other side of the
+    // die. Registering it keeps that path out of the loader's buffer and queue.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            map_write_done <= 1'b0;
+        end else begin
+            map_write_done <= write_grant;
+        end
+    end
 
     // Track reads in flight
     always @(posedge clk) begin

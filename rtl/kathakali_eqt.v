@@ -156,7 +156,7 @@ module kathakali_eqt #(
     wire        map_write_valid;
     wire [7:0]  map_write_address;
     wire [31:0] map_write_data;
-    wire        map_write_ready;
+    wire        map_write_done;
     wire        pending_valid;
     wire [1:0]  pending_slot;
     wire [31:0] pending_start;
@@ -179,7 +179,7 @@ module kathakali_eqt #(
         .map_write_valid   (map_write_valid),
         .map_write_address (map_write_address),
         .map_write_data    (map_write_data),
-        .map_write_ready   (map_write_ready),
+        .map_write_done    (map_write_done),
         .pending_valid     (pending_valid),
         .pending_slot      (pending_slot),
         .pending_start     (pending_start),
@@ -244,7 +244,7 @@ module kathakali_eqt #(
         .map_write_valid      (map_write_valid),
         .map_write_address    (map_write_address),
         .map_write_data       (map_write_data),
-        .map_write_ready      (map_write_ready),
+        .map_write_done       (map_write_done),
         .pending_valid        (pending_valid),
         .pending_slot         (pending_slot),
         .pending_start        (pending_start),

@@ -11,7 +11,7 @@ module map_loader (
     output wire        map_write_valid,
     output wire [7:0]  map_write_address,
     output wire [31:0] map_write_data,
-    input  wire        map_write_ready,
+    input  wire        map_write_done,
     output wire        pending_valid,
     output wire [1:0]  pending_slot,
     output wire [31:0] pending_start,
@@ -227,7 +227,9 @@ module map_loader (
     reg  [7:0]  buffer_address [0:3];
     reg  [31:0] buffer_data [0:3];
 
-    wire        buffer_pop = buffer_valid[0] && map_write_ready;
+    // A word leaves the buffer one cycle after its write, from the classifier's registered
+    // report. The word behind it is offered meanwhile, which keeps one write a cycle.
+    wire        buffer_pop = map_write_done;
     wire [3:0]  buffer_kept = buffer_pop ? {1'b0, buffer_valid[3:1]} : buffer_valid;
     wire [3:0]  buffer_target = store ? (~buffer_kept & {buffer_kept[2:0], 1'b1}) : 4'd0;
     wire [3:0]  buffer_valid_next = buffer_kept | buffer_target;
@@ -257,9 +259,9 @@ module map_loader (
         end
     end
 
-    assign map_write_valid = buffer_valid[0];
-    assign map_write_address = buffer_address[0];
-    assign map_write_data = buffer_data[0];
+    assign map_write_valid = map_write_done ? buffer_valid[1] : buffer_valid[0];
+    assign map_write_address = map_write_done ? buffer_address[1] : buffer_address[0];
+    assign map_write_data = map_write_done ? buffer_data[1] : buffer_data[0];
 
     // Queue of complete maps, oldest in entry 0
     reg  [3:0]  queue_valid;
