@@ -2729,6 +2729,67 @@ module tb_kathakali_eqt;
     lanes_drain(4000);
   endtask
 
+  // Stream a map while a draining backlog looks up a new context word at every other pair and
+  // then at every pair, so that the loader writes only between look-ups and its buffer fills
+  task automatic map_write_between_lookups();
+    int unsigned count;
+    int          low_before;
+    int          slot;
+    begin_stage("map write between look-ups");
+
+    // Two pairs of each context word's first minislot, then one
+    bins_clear();
+    for (int word = 0; word < 43; word++) begin
+      bin_add(48 * word, 0);
+      bin_add(48 * word + 1, 0);
+      if (word < 22) begin
+        bin_add(48 * word + 2, 0);
+        bin_add(48 * word + 3, 0);
+      end
+    end
+    fb_count = 1;
+    burst_set(0, 0, 255, 122, 4, 1, 0);
+    count = ts_count + 12;
+    build_map(1, 1, start_for(count));
+    push_map();
+    expect_bins(1, 0, 0);
+
+    // Hold both lanes until about 12 pairs wait in the FIFO
+    ready_mode = 2;
+    ready_manual = 2'b00;
+    bins_played = 0;
+    fork
+      symbol_at(count);
+    join_none
+    wait_bins_played(44);
+
+    // Release the lanes and stream the next map into the look-ups
+    fb_count = 1;
+    burst_set(0, 0, 63, 123, 5, 1, 0);
+    build_map(1, 1, start_for(count + 250));
+    for (int w = 0; w < map_length; w++)
+      stored_maps[0][w] = map_words[w];
+    stored_lengths[0] = map_length;
+    low_before = map_ready_low_cycles;
+    ready_manual = 2'b11;
+    push_map();
+    wait_core(200);
+    ready_mode = 0;
+    progress($sformatf("map_ready low for %0d cycles while the look-ups held the map RAM",
+                       map_ready_low_cycles - low_before));
+    if (map_ready_low_cycles == low_before)
+      error("map_ready never fell, so the look-ups did not fill the loader's buffer");
+    lanes_drain(4000);
+    map_readback(0, 1, slot);
+
+    // The map works at its symbol
+    bins_clear();
+    bins_range(0, 511);
+    expect_bins(1, 0, 0);
+    symbol_at(count + 250);
+    lanes_drain(4000);
+  endtask
+
   // A map completes just before its symbol while more maps stream behind it, so that its
   // descriptors must be loaded ahead of the loader's writes
   int  check_target;
@@ -2801,6 +2862,7 @@ module tb_kathakali_eqt;
     report_ownership();
     freeze_clear_sweep();
     map_write_against_lookups();
+    map_write_between_lookups();
     map_activation_race();
   endtask
 
