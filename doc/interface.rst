@@ -267,8 +267,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - MAP loader write and classifier look-up on the map RAM in one cycle
-     - The look-up goes first. The write waits in the loader's four-word buffer, and map_ready
-       falls when the buffer is full.
+     - The look-up goes first. The write waits in the loader's four-word buffer, which also holds
+       the word written in the last cycle, and map_ready falls when the buffer is full.
    * - MAP word for a slot while another map is current
      - Always a different slot: a map is written only into a free slot, never into the current
        or a pending one.

@@ -252,10 +252,10 @@ map_ready both high. A map for n bursts has 46 + n words in this order:
 
 The loader stores each map in one of four 64-word slots of the map RAM (slot base 64s): the
 header at offset 0, the start time at 1, descriptor i at 2+i, context word i at 18+i and the check
-word at 61. A map is usable once its check word has arrived. map_ready is low while no slot is
-free, while the loader is in reset (see :doc:`interface`), and for up to one cycle after a
-classifier look-up needs the RAM. A map is rejected (STATUS.MAP_REJECTED, its slot freed) when
-its header is wrong, a descriptor has b outside 1 to 12, P outside 1 to 2 or nonzero high bits,
+word at 61. A map is usable once its check word is written. map_ready is low while no slot is
+free, while the loader is in reset (see :doc:`interface`), and while look-ups keep the loader's
+buffer full (see `MAP loader and classifier`_). A map is rejected (STATUS.MAP_REJECTED, its slot
+freed) when its header is wrong, a descriptor has b outside 1 to 12, P outside 1 to 2 or nonzero high bits,
 a context names a burst n or above, a burst's minislots do not form one unbroken run, a reserved bit is set, or the check word
 differs. After a bad header the loader drops words until a word with the marker arrives.
 
@@ -579,7 +579,8 @@ Unit interfaces
 ---------------
 
 These are the internal buses of the top level, all on clk_core unless marked. Every unit's
-output listed here is a register.
+output listed here is a register, except the MAP loader's offered word, which a register selects
+from two.
 
 Ingress FIFO to classifier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,9 +618,9 @@ for them. A context word is read only when the pair needs a different word from 
    * - map_write_valid, map_write_address[7:0], map_write_data[31:0]
      - loader to classifier
      - a word to write
-   * - map_write_ready
+   * - map_write_done
      - classifier to loader
-     - the word is written at this edge
+     - the word offered in the last cycle was written; the loader drops it at this edge
    * - pending_valid, pending_slot[1:0], pending_start[31:0], pending_frames[7:0], pending_bursts[4:0]
      - loader to classifier
      - the oldest complete map not yet current
@@ -632,6 +633,55 @@ for them. A context word is read only when the pair needs a different word from 
    * - map_rejected
      - loader
      - one-cycle pulse for STATUS.MAP_REJECTED
+
+The loader offers one word of its four-word buffer at a time. The classifier writes the offered
+word in any cycle that neither a look-up nor a waiting activation's descriptor load takes, and
+reports the write one cycle later on map_write_done, a register. The loader drops the written word
+at the edge after that report and meanwhile offers the word behind it (entry 1), so a stream is
+still written at one word a cycle. The grant waits on the look-up of the FIFO head, which sits
+across the die, and the register keeps that path out of the loader's buffer, map queue and
+map_ready. In the example below, look-ups take cycles 0 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Port 0
+     - map_write_done
+     - Word offered
+   * - 0
+     - look-up
+     - 0
+     - A, entry 0
+   * - 1
+     - write A
+     - 0
+     - A, entry 0
+   * - 2
+     - write B
+     - 1
+     - B, entry 1 (A leaves at the end of the cycle)
+   * - 3
+     - look-up
+     - 1
+     - C, entry 1 (B leaves)
+   * - 4
+     - write C
+     - 0
+     - C, entry 0
+
+Look-ups are never delayed, because the grant follows from them in the same cycle, and pairs issue
+without regard to the loader, so the lanes' rate and the FIFO's margin do not depend on map writes.
+No word is lost or written twice, because a word is offered until its write is reported, and the
+report moves the offer past it in the cycle in which the word leaves. A written word holds its entry
+for that one cycle. With the MAP stream at one word a cycle the buffer therefore holds two words,
+and each look-up during the stream adds one that stays until the stream pauses. The second such
+look-up fills the buffer, and from then on map_ready falls for one cycle at each look-up. A
+contiguous symbol needs a new context word only every 24 pairs, so a map loses cycles mainly while
+pairs of scattered minislots issue back to back. In the bench's collide run, with look-ups at every
+other pair and then at every pair of a draining backlog, map_ready is low for 36 cycles of a 47-word
+map. A map becomes pending one edge after its check word is written, and the next map's header can
+be taken one edge later.
 
 Classifier to lanes
 ~~~~~~~~~~~~~~~~~~~
