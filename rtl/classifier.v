@@ -252,8 +252,8 @@ module classifier (
     assign map_ram_din = map_write_data;
 
     // Tell the loader of its write one cycle later
-    // The grant waits on the head's look-up, which starts at the FIFO at the other side of the
-    // die. Registering it keeps that path out of the loader's buffer and queue.
+    // The grant waits on the head's look-up, which starts at the FIFO across the die from the
+    // loader. Registering it keeps that path out of the loader's buffer and queue.
     always @(posedge clk) begin
         if (!reset_n) begin
             map_write_done <= 1'b0;
