@@ -3,10 +3,11 @@ Floorplan
 
 The block is a flat strip, five times as wide as it is high, between the FFT
 on its north edge and the demapper on its south edge. Its nine SRAMs stand in
-two rows. The four coefficient banks form the south row, and the burst map,
-the two report SRAMs and the two modem-table SRAMs the two ends of the north
-row, so the centre of the north half is free for the ingress FIFO, the
-classifier and the estimator, and each lane grows north from its own banks.
+two rows. The four coefficient banks form the middle of the south row, with
+the two report SRAMs west of them. The burst map SRAM stands at the west end
+of the north row and the two modem-table SRAMs at its east end, so the centre
+of the north half is free for the ingress FIFO, the classifier and the
+estimator, and each lane grows north from its own banks.
 The flow scripts ``flow/floorplan.tcl``, ``flow/macros.tcl`` and
 ``flow/pins.tcl`` build it, and ``flow/pdn.tcl`` adds the taps and the power
 grid. Every figure below is a setting in ``flow/settings.mk``.
@@ -46,9 +47,9 @@ Macros
 No SRAM is rotated, because its pins sit on the tracks of the unrotated view.
 Port 0 has its pins on the bottom edge (met4) and on the west side (met3), and
 port 1 on the top edge (met4) and the east side (met3). The coefficient banks
-are mirrored about the x axis (MX), so that port 0 faces the lanes above them
-and port 1 the south edge. The north row stands upright (R0), with port 0
-facing down and port 1 facing the north edge.
+and the report SRAMs are mirrored about the x axis (MX), so that port 0 faces
+the logic above them and port 1 the south edge. The north row stands upright
+(R0), with port 0 facing down and port 1 facing the north edge.
 
 .. table:: SRAM placement
 
@@ -58,9 +59,24 @@ facing down and port 1 facing the north edge.
    u_coef_bank0, 1         2 KB, 32x512    MX           south row, west of the centre
    u_coef_bank2, 3         2 KB, 32x512    MX           south row, east of the centre
    u_map_ram               1 KB, 32x256    R0           north row, west end
-   u_report_ram0, 1        1 KB, 32x256    R0           north row, east of the burst map
+   u_report_ram0, 1        1 KB, 32x256    MX           south row, west of u_coef_bank0
    u_modem_low, u_modem_high  2 KB, 32x512 R0           north row, east end
    ======================  ==============  ===========  =================================
+
+The report SRAMs first stood in the north row beside the burst map. Their
+east end (1610.92 um) then overlapped lane 0's west bank (from 1310.54 um), so
+between x = 1310 and 1611 the band between the rows was only 223 um high, and
+every net between the west end (the AHB slave, the MAP stream, the map loader
+and the report SRAMs) and the rest of the block crossed there. Placed with
+timing weights at density 0.45, the probe global route overflowed on 5,154
+edges, worst in the 100 um tiles at x = 1200 to 1900 (runs/11). In the south
+row the report SRAMs stand where the placement left the south-west empty, the
+band above coef_bank0 is 620 um high, and the burst map SRAM stands alone in
+the north-west corner. report_ram1 keeps the 60.26 um SRAM gap to
+coef_bank0, and report_ram0 the same gap to report_ram1, which leaves 220 um
+between report_ram0 and the west core edge for the 143 west pins, at y = 224
+to 516 um, to fan out. Set ``FLOOR_REPORT_SOUTH`` to 0 for the earlier
+arrangement.
 
 The script finds each SRAM by its wrapper instance and its master, and stops
 if one is missing or a tenth appears. Macro origins lie on the site grid, which

@@ -88,10 +88,24 @@ foreach inst $coef x [list $x0 $x1 $x2 $x3] {
 }
 
 # Place the burst map and report SRAMs at the west end
+# With FLOOR_REPORT_SOUTH, the report SRAMs stand in the south row west of
+# lane 0's banks, mirrored like them so that port 1 faces the south edge, and
+# the map SRAM stands alone in the north-west corner. In the north row they
+# narrowed the band between the rows above coef_bank0 to 223 um, through
+# which every net between the west end and the rest of the block ran.
 set x [snap_x [expr {$core_x0 + $edge}]]
-foreach inst [list $map_ram $report_ram0 $report_ram1] {
-  place_sram $inst $x [expr {$north_top - $small_height}] R0
-  set x [snap_x [expr {$x + $small_width + $gap}]]
+if {$::env(FLOOR_REPORT_SOUTH)} {
+  place_sram $map_ram $x [expr {$north_top - $small_height}] R0
+  set small_south_y [expr {$south_top - $small_height}]
+  set x [snap_x [expr {$x0 - $gap - $small_width}]]
+  place_sram $report_ram1 $x $small_south_y MX
+  set x [snap_x [expr {$x - $gap - $small_width}]]
+  place_sram $report_ram0 $x $small_south_y MX
+} else {
+  foreach inst [list $map_ram $report_ram0 $report_ram1] {
+    place_sram $inst $x [expr {$north_top - $small_height}] R0
+    set x [snap_x [expr {$x + $small_width + $gap}]]
+  }
 }
 
 # Place the modem table at the east end
@@ -116,6 +130,11 @@ proc block_between {west east} {
 block_between [lindex $coef 0] [lindex $coef 1]
 block_between [lindex $coef 1] [lindex $coef 2]
 block_between [lindex $coef 2] [lindex $coef 3]
-block_between $map_ram $report_ram0
-block_between $report_ram0 $report_ram1
+if {$::env(FLOOR_REPORT_SOUTH)} {
+  block_between $report_ram0 $report_ram1
+  block_between $report_ram1 [lindex $coef 0]
+} else {
+  block_between $map_ram $report_ram0
+  block_between $report_ram0 $report_ram1
+}
 block_between $modem_low $modem_high

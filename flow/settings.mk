@@ -70,6 +70,8 @@ FLOOR_MARGIN_Y ?= 10.88
 # Channel between a macro's port 1 and the core edge: 15 rows, for the read
 # register, the address drivers and 45 horizontal tracks (doc/floorplan.rst).
 FLOOR_EDGE_CHANNEL ?= 40.8
+# 1 puts the report SRAMs in the south row west of lane 0's banks.
+FLOOR_REPORT_SOUTH ?= 1
 # Space between neighbouring SRAMs, for their side pins and pin drivers.
 FLOOR_MACRO_GAP ?= 60.26
 # Space between a lane's two banks, holding that lane's 50 demapper pins.

@@ -73,9 +73,10 @@ set expected {
   u_modem_low sky130_sram_2kbyte_1rw1r_32x512_8 R0
   u_modem_high sky130_sram_2kbyte_1rw1r_32x512_8 R0
   u_map_ram sky130_sram_1kbyte_1rw1r_32x256_8 R0
-  u_report_ram0 sky130_sram_1kbyte_1rw1r_32x256_8 R0
-  u_report_ram1 sky130_sram_1kbyte_1rw1r_32x256_8 R0
 }
+set report_orient [expr {$::env(FLOOR_REPORT_SOUTH) ? "MX" : "R0"}]
+lappend expected u_report_ram0 sky130_sram_1kbyte_1rw1r_32x256_8 $report_orient
+lappend expected u_report_ram1 sky130_sram_1kbyte_1rw1r_32x256_8 $report_orient
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
