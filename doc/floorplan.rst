@@ -24,20 +24,22 @@ die and the core margins, and the core sides are then rounded to whole sites
 The core margin is 10.12 um (22 sites) east and west and 10.88 um (4 rows)
 north and south. It holds the pins and the ends of the supply straps.
 
-.. table:: Outline from the first synthesis of the RTL
+.. table:: Outline frozen at RTL freeze
 
    ==========================  ==================
    quantity                    value
    ==========================  ==================
-   standard-cell area          596,128 um2
+   standard-cell area          600,463 um2
    macro area                  2,279,368 um2
-   core                        5697.10 x 1120.64 um
-   die                         5717.34 x 1142.40 um
-   utilization                 45.04%
+   core                        5701.24 x 1123.36 um
+   die                         5721.48 x 1145.12 um
+   utilization                 44.97%
    ==========================  ==================
 
-The outline is computed afresh at every run until RTL freeze. To freeze it,
-set ``FLOOR_DIE`` to the die width and height that ``floorplan.log`` reports.
+The outline was computed afresh at every run until RTL freeze, from the
+netlist of that time (86,878 cells). ``FLOOR_DIE`` now holds it, so a smaller
+netlist leaves the die as it is. The netlist of the area mapping (559,835 um2
+of cells, run 10) fills 43.5% of the core.
 The check then holds the die to that outline instead of holding the
 utilization to 45%.
 
@@ -46,7 +48,11 @@ Macros
 
 No SRAM is rotated, because its pins sit on the tracks of the unrotated view.
 Port 0 has its pins on the bottom edge (met4) and on the west side (met3), and
-port 1 on the top edge (met4) and the east side (met3). The coefficient banks
+port 1 mostly on the top edge (met4) and the east side (met3). Some port-1
+address bits sit elsewhere in the kit's LEF: on the 1 KB macro addr1[4:7] on
+the bottom edge and addr1[1:3] low on the east side, on the 2 KB macro
+addr1[7:8] on the bottom edge and addr1[2:6] low on the east side. Mirrored,
+these face the port-0 side, and their nets climb the side gaps. The coefficient banks
 and the report SRAMs are mirrored about the x axis (MX), so that port 0 faces
 the logic above them and port 1 the south edge. The north row stands upright
 (R0), with port 0 facing down and port 1 facing the north edge.
@@ -71,8 +77,10 @@ and the report SRAMs) and the rest of the block crossed there. Placed with
 timing weights at density 0.45, the probe global route overflowed on 5,154
 edges, worst in the 100 um tiles at x = 1200 to 1900 (runs/11). In the south
 row the report SRAMs stand where the placement left the south-west empty, the
-band above coef_bank0 is 620 um high, and the burst map SRAM stands alone in
-the north-west corner. report_ram1 keeps the 60.26 um SRAM gap to
+band above coef_bank0 is 620 um high. A band of the same 223 um height and
+300 um length remains between the burst map SRAM and report_ram0 at the west
+end, which now carries only the nets of the west pins and of the units that
+stand west of x = 530 um. report_ram1 keeps the 60.26 um SRAM gap to
 coef_bank0, and report_ram0 the same gap to report_ram1, which leaves 220 um
 between report_ram0 and the west core edge for the 143 west pins, at y = 224
 to 516 um, to fan out. Set ``FLOOR_REPORT_SOUTH`` to 0 for the earlier
@@ -97,7 +105,7 @@ signals need 30.6 um. The 2-row halo and one row for the register bring this
 to 38.8 um, so the channel is at least 15 rows (40.8 um). That is also wide
 enough for its rows to get taps, which rows under 14 um would not. The
 top-edge rule above then widens the south channel to 42.58 um and the north
-channel to 47.42 um. The west side of the burst map SRAM and the east side of
+channel to 43.24 um. The west side of the burst map SRAM and the east side of
 the modem-table SRAM keep the same 40.8 um from the core edge, for port 0's
 and port 1's met3 side pins.
 

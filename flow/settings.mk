@@ -122,8 +122,10 @@ SCAN_COLUMN ?= 40
 # Placement
 # Target density of the global placer. Standard cells fill 17% of the core
 # outside the macros; at 0.55 they crowded between report_ram1 and the lanes,
-# and global routing overflowed there (runs/08). At 0.33, the placer's figure
-# for half the free area, the probe route had 15 overflowed edges (runs/10).
+# and global routing overflowed there (runs/08). 0.33 is the placer's figure
+# for half the free area; placed without timing weights, the probe route then
+# had 15 overflowed edges (runs/10), but placed with them it still overflowed
+# between report_ram1 and coef_bank0 until the report SRAMs moved (runs/11).
 PLACE_DENSITY ?= 0.33
 # Cells in congested bins are inflated during global placement.
 PLACE_ROUTABILITY ?= 1
