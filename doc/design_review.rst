@@ -316,3 +316,42 @@ The clocked resets of S3 were reviewed again against the requirements and the pl
      - The Ports rule in :doc:`interface` names the exception at edge 3. The design is unchanged.
      - bench resets (dm_ready low on both lanes across rst_core_n: dm_valid 11, 11 and 00 at edges
        1 to 3) and the lane monitor in every run
+
+Review of the report SRAM move
+------------------------------
+
+The move of the report SRAMs into the south row (:doc:`floorplan`, Macros) was reviewed against
+the requirements and the floorplan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The burst map SRAM (x 51 to 531 um, bottom at 693.5 um) and report_ram0 (x 230 to 710 um,
+       top at 470 um) overlap by 300 um with 223.5 um between them, the same band as the one
+       the move removed above coef_bank0. The west pins face report_ram0's west side 220 um
+       away, so their nets leave east through that band or the edge channels.
+     - moderate
+     - The floorplan text names the band. The move stands or falls by the probe global route of
+       a timing-weighted placement at the flow's density.
+     - probe global route of the placement with the moved SRAMs (``runs/11``)
+   * - F2
+     - The floorplan put every port-1 pin on the edge facing the die edge, but the kit's LEF has
+       7 of the 8 read-address bits of the 1 KB SRAM (7 of 9 on the 2 KB) on the bottom edge or
+       low on the east side, which face the port-0 side once mirrored. Those nets climb the
+       60 um side gaps.
+     - low
+     - :doc:`floorplan` gives the pin sides from the LEF. The nets have a whole clk_fab cycle.
+     - routed timing of the next whole run
+   * - F3
+     - The north channel was given as 47.42 um and the outline table as 5717.34 x 1142.40 um,
+       figures of the die before RTL freeze; at the frozen die the channel is 43.24 um.
+     - low
+     - :doc:`floorplan` gives the frozen outline and 43.24 um, still above the 40.8 um rule.
+     - ``make check_floorplan``
