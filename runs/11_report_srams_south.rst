@@ -68,4 +68,52 @@ below includes.
 Routed pass
 -----------
 
-(The figures of the routed pass are added when it ends.)
+The default flow at dd384c6 (build folder ``r11``, RTL with the map loader change), from a clean
+synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, grid and scan swap
+     - 60, 5, 13 and 4 s
+     - 81,028 synthesized cells
+   * - global placement with timing weights
+     - 1,380 s
+     -
+   * - detailed placement
+     - 124 s
+     - clk_core -1.891 ns (289 endpoints), clk_fab +1.410 ns, ideal clocks
+   * - clock tree with its repairs
+     - 650 s
+     - mean register arrival clk_core 2.861 ns, clk_fab 2.870 ns at ss; clk_core -0.821 ns
+       (210 endpoints), clk_fab +0.786 ns, hold +0.098 ns or better at ss and ff
+   * - shift-mode hold
+     - 36 s
+     -
+   * - global route, first run
+     - about 14 min to the end of the 100 overflow rounds
+     - 71 overflow on 44 edges, all in the south channel at x = 2000 to 2200 um
+   * - antenna repair at global route
+     - stopped after 8 min
+     - 3,172 diodes placed; the reroute of their nets sat in ``FastRouteCore::mazeRouteMSMD``
+       under ``GlobalRouter::repairAntennas``, as in runs 06 and 07
+
+The worst placed paths now start at the burst map input (``map_data``, 6.1 ns input delay)
+and end in the map loader's header decode (``error``, ``map_ready``, ``started``), six gates
+and six wire buffers from the west pins.
+
+The 44 overflowed edges lie where lane 0's demapper pins leave the south edge between
+coef_bank0 and coef_bank1 and cross the channel along the south edge, which carries the AHB
+slave's read buses of the banks and of the report SRAMs (``u_ahb/net*``, ``sram_read*``, 336
+net crossings of 459) and the lane's output buffer nets (67). The clock tree and the hold
+buffers filled the channel that the probe route of the placement alone had left clear.
+
+With overflow left, the antenna repair cannot finish, so the stage was stopped and the pass
+was run again from the global route with the antenna repair at global route and after the
+detailed route left out and no ECO round (``GRT_ANTENNA_ITERATIONS=0
+ROUTE_ANTENNA_ROUNDS=0 ECO_ROUNDS=0``), to measure the routed design inside this session.
+
+(The figures of that pass are added when it ends.)

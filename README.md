@@ -9,17 +9,15 @@ SRAM macros and eight scan chains.
 
 ![routed layout](runs/08_final.png)
 
-**Status: not signed off.** The design is routed to a GDS at full size and has had its first
-whole sign-off run, in both modes at all three corners (`runs/08_routed_pass.rst`): SIGNOFF
-FAIL, with rtl, routing, antenna, drc, lvs, slack, clocks and electrical open in
-`signoff/pending`, and fifteen more checks failing only on pending rows that had nothing
-left under them, since removed. That pass took the RTL of commit ebc0931 with
-the flow of commit a0568e6, but with three settings eased to finish inside one session: global
-placement without timing weights, no antenna-repair rounds after the detailed route and no ECO
-round. Its timing, routing and clock figures are therefore worse than the default flow's would
-be. Routed and sign-off figures below come from that run; placement and tree figures with
-timing-weighted placement come from `runs/06` and `runs/07` (RTL ebc0931, flow a7a57c4 and
-35fe025); bench, coverage and mutants from the same sign-off run.
+**Status: not signed off.** The last whole sign-off run is that of `runs/08` (RTL ebc0931,
+flow a0568e6, placed without timing weights, no antenna or ECO rounds): SIGNOFF FAIL, with its
+misses in `signoff/pending`. Since then the netlist is mapped for area under a delay target
+(80,990 cells against 86,878), the scan enable is a buffer tree (detailed placement in minutes
+instead of 42), placement runs at density 0.33 with the placer's routability mode, the report
+SRAMs stand in the south row, and a timing-weighted placement of the full design routes
+globally with no overflow in the probe route (`runs/10`, `runs/11`). The RTL changed for the
+reports and reviews listed under RTL freeze. The routed pass of `runs/11` on all of it is
+described there, with what it reached.
 
 ## Targets and measured results
 
@@ -46,66 +44,60 @@ timing-weighted placement come from `runs/06` and `runs/07` (RTL ebc0931, flow a
 Closed:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`) with the review findings answered
-  (`doc/design_review.rst`).
-- The bit-exact reference model and its generated cases; the full RTL with all nine SRAMs.
-- The self-checking testbench (eleven runs), coverage and mutants (28 of 30, 20 of 20), passing
-  in the sign-off run of `runs/08`; `make ci` runs the coverage check at its 90% bar.
+  (`doc/design_review.rst`): the plan's review (R1 to R22), the second review (S1 to S6), the
+  review of the clocked resets (C1 to C5) and of the report SRAM move (F1 to F3).
+- The bit-exact reference model and its generated cases; the full RTL with all nine SRAMs;
+  LANES other than 2 stops elaboration.
+- The self-checking testbench (twelve runs), coverage (99.87% lines, 98.90% branches) and
+  mutants (28 of 30, 20 of 20) on the RTL of dd384c6 (`signoff run --only
+  design,bench,coverage,mutants`); `make ci` runs them.
 - Constraints for func and shift, `design.json` and the sign-off configuration, with the
   supply feed points at the strap ends.
-- The flow from synthesis to GDS, one script per stage (`doc/implementation.rst`): designed
-  clock trunks with the SRAM clock pins on the register leaves and the clk_smp and clk_ts roots
-  padded towards the clk_core mean (review finding R7), shift-mode hold repair, global and
-  detailed routing with antenna repair, an ECO stage on extracted parasitics, fill,
-  stream-out and hand-off views.
-- A routed GDS of the full design and a whole sign-off run in both modes at all three corners
-  (`runs/08`). In that run the lock, design, size, bench, coverage, mutants, gatesim, equiv,
-  structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc,
-  constrained and exceptions checks found nothing failing.
-- The project's own checks (`make own_checks`): scan flush on the routed netlist (8 chains,
-  11,253 flops, pass), four-state reset check (pass), hold-buffer share (0.40%, pass), clock
-  insertion and skew, and hold by domain pair and SRAM pin.
+- The flow from synthesis to GDS, one script per stage (`doc/implementation.rst`), and the
+  hand-off views with their readback (`make handoff`, `make handoff_check`, passing on the
+  routed database of `runs/08`; `doc/integration.rst`).
+- The rtl check's map-loader miss of `runs/08`: register naming after Yosys joined buffer words,
+  and a constant address bit; both fixed and the check passed on that netlist (`runs/09`).
+- Netlist size and stage run times: 80,990 cells against 86,878; detailed placement 293 s
+  against 2,544 s, timing-weighted global placement 1,010 to 1,380 s against 3,664 to 7,400 s
+  (`runs/10`).
+- Global-route overflow of a timing-weighted placement: none in the probe route after the
+  report SRAM move, against 5,154 edges before it (`runs/11`).
+- The measured asks as scripts: the hold-buffer share by stage (`scripts/area_report.tcl`) and
+  the hold report by domain pair and SRAM pin group (`scripts/hold_report.tcl`), with
+  `scripts/record_tables.tcl` printing both as tables; on `runs/08`, 0.40% of cell area.
 
 Open, each also in `signoff/pending` with its figure:
 
-- Timing of the routed design: setup -2.908 ns at ss, hold to -0.653 ns, removal -0.190 ns,
-  pin slew and capacitance, clock slew and port skew (`runs/08`). The pass was placed without
-  timing weights; the default flow places with them (+0.052 ns after placement in `runs/06`).
-- Clock trees on routed wires: clk_core 4.071 ns and clk_fab 4.439 ns latest at ss, skew 1.5 and
-  1.8 ns. On placement parasitics after the tree the latest registers were at 3.312 and
-  3.288 ns; the routed trees lose the limits on detours around the congested macro channels.
-- Global route: 650 overflowed edges in this pass (80 in the stopped timing-weighted attempt),
-  in the passage beside report_ram1 and the south strip beside lane 0 (`runs/07`, `runs/08`).
-  The overflow leaves four nets on met5 over the macros, which give the 39 routing markers, the
-  8 shorts and the one LVS short.
-- Antennas: 776 nets, since this pass left out the diode rounds after the detailed route,
-  whose first round alone ran past an hour. The repair at global route stays in the router's
-  rerouting while overflow is left (`runs/07`).
-- ECO: the one round on this pass touched 7,066 nets and its detailed route did not converge in
-  50 minutes; it serves only a handful of endpoints (`runs/08`).
-- The rtl check: 81 map-loader buffer registers are paired wrongly or differ; not traced.
-- The FIFO head through the classifier's port-0 address into the AHB slave's collision compare
-  (`u_ahb/state`, `u_ahb/sram_csb1`) missed by 1.24 ns after the tree in this pass. See RTL
-  freeze.
-- Timing-weighted global placement takes one to two hours on the full design (3,664 s in run 06,
-  7,400 s in run 07). CI therefore places without timing weights.
+- A whole sign-off run on the current RTL and flow. `runs/08` is the last one, with setup
+  -2.908 ns, hold to -0.653 ns, 650 overflowed global-route edges and the routing, antenna,
+  DRC and LVS markers that overflow caused.
+- Setup after the tree: -0.821 ns on 210 clk_core endpoints in the routed pass of `runs/11`,
+  led by the burst map input (6.1 ns input delay) into the map loader's header decode.
+- Clock trees: latest registers over the 3.5 ns insertion limit and skew over 0.6 ns on routed
+  wires in `runs/08`; clock-pin slew over 150 ps at tt.
+- Hold at ff and in shift, removal on the AHB slave, pin slew and capacitance (`runs/08`).
+- The clocked-reset minimum for rst_core_n (6 clk_core cycles) rests on a written worst-case sum
+  with 1.8 ns of margin (`doc/design_review.rst`, C1).
 - Clock-pin slew at every clock-tree pin is not an own check: the constraints set no
   `set_max_transition -clock_path`, and sign-off's clocks check judges clock slew.
 
 ## RTL freeze
 
-The RTL is frozen at commit ebc0931. Every later change under `rtl/` names, in its commit
-message, the report, review finding or failing test that calls for it. The change that the
-tree-stage timing pointed to, a shorter path from the FIFO head through the classifier into the
-AHB slave's collision compare, is not made yet. With timing-weighted placement that path met
-after the tree (+0.044 ns, `runs/07`); in the pass of `runs/08`, placed without timing weights,
-it missed by 1.242 ns after a tree within its insertion limit, 1.3 ns of it four wire buffers
-between the ingress FIFO and the classifier. Its miss on a default-flow routed run is to be the
-report that calls for the change.
+The RTL was frozen at commit ebc0931. Every later change under `rtl/` names, in its commit
+message, the report, review finding or failing test that calls for it:
 
-The outline for 45% utilization at the frozen netlist is 5721.48 x 1145.12 um (5:1): 86,878
-synthesized cells, 600,463 um2 of standard cells and 2,279,368 um2 of macros, 44.97% of the
-core, with core margins of 10.12 um (west and east) and 10.88 um (north and south) (`runs/06`).
-It joins the limits when the lock takes it.
+| commit | change | reason |
+|---|---|---|
+| ae9ee1e | the AHB slave compares against registered copies of the port-0 writes | FIFO head to `u_ahb/state` path, -1.242 ns after the tree (`runs/08`) |
+| 3017980 | LANES other than 2 stops elaboration | the plan specifies only 2 |
+| a28e60b | the report unit holds the second word's slot, not a constant bit | rtl check, `runs/08`, `runs/09` |
+| e534997 | clk_core and clk_fab resets take effect on a clock edge | second review, case 3 |
+| 02a4a03, 234e770 | timestamp valid waits for ts_sync after rst_ts_n; a cut ERROR response keeps its second cycle | review of the clocked resets, C3 and C4 |
+| 1d0ea1d | the map loader takes its write grant from a register | FIFO head to map loader path, -2.030 ns placed (`runs/10`) |
+
+The outline is frozen at 5721.48 x 1145.12 um (5:1, `FLOOR_DIE`), from 45% utilization of the
+netlist of ebc0931 (`runs/06`). The lock holds it as the die-area goal.
 
 ## Using the repository
 
@@ -115,11 +107,12 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the model's self-checks, the flow through detailed placement (global placement without timing weights, `flow/ci_global_place.tcl`), `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 10 min 53 s in a fresh clone of a37a865 with an empty HOME (`.ci/run`) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and the slow-corner timing report |
 | `make gds` | every stage on to the routed, filled database and `final.gds` |
 | `make signoff` | every stage, the whole sign-off run, then `make own_checks` |
-| `make handoff` | SPEF and Liberty timing models for each corner and mode |
+| `make handoff` | the hand-off views in `build/kathakali_eqt/handoff/`: GDS, LEF abstract, netlists with and without supplies, SPEF at three RC corners, stand-alone SDC for func and shift, Liberty models at ss, tt and ff for func and shift |
+| `make handoff_check` | reads each view back (OpenROAD, KLayout, OpenSTA) and sets the models' port timing against the flat routed block |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `signoff run signoff/kathakali_eqt.toml` | the whole sign-off run |
 
@@ -132,6 +125,7 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 - `doc/interface.rst`: ports, registers, address map, collisions and resets.
 - `doc/floorplan.rst` and `doc/constraints.rst`: the floorplan and the constraints by mode.
 - `doc/implementation.rst`: clock trees, routing, ECO, fill and stream-out.
+- `doc/integration.rst`: pins, supply, clocks, resets, test mode and views for chip integration.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `tb/README.rst` and `model/README.rst`: the bench's runs and the model.
 - `runs/`: the table of runs and a record of each run that decided something.
