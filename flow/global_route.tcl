@@ -54,9 +54,12 @@ if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
 }
 
 # Repair setup, then hold with a margin, at both corners
+# Buffer removal stays off while the incremental route is open: a removal
+# merges two nets, and the router then stopped with GRT-0013 (net not present
+# in FastRouteCore structures when trying to merge, runs/11).
 global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion \
