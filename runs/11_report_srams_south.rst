@@ -115,5 +115,27 @@ With overflow left, the antenna repair cannot finish, so the stage was stopped a
 was run again from the global route with the antenna repair at global route and after the
 detailed route left out and no ECO round (``GRT_ANTENNA_ITERATIONS=0
 ROUTE_ANTENNA_ROUNDS=0 ECO_ROUNDS=0``), to measure the routed design inside this session.
+The global route again ended its 100 rounds with 71 overflow, and the setup repair that follows
+stopped the stage::
+
+   [ERROR GRT-0013] Net u_map_loader/net68675 is not present in FastRouteCore structures when
+   trying to merge with net u_map_loader/net50299
+
+The repair had removed a buffer while the incremental route was open, and the merge of the two
+nets reached the router. The setup repair at global route now runs with
+``-skip_buffer_removal`` (commit 32ad982), and the stage was
+run again. The ECO stage's setup repair has the same form and is not changed yet.
+
+The second global route (942 s) ended with the same 71 overflow. On global-route parasitics at
+ss after its repairs::
+
+   timing: setup  clk_core   -2.008   -225.995  607
+   timing: setup  clk_fab    -1.122     -1.122    1
+   timing: hold   clk_core    0.080      0.000    0
+   timing: hold   clk_fab    -0.306     -0.413    2
+
+The worst setup paths are now inside lane 1's complex multiplier (``first_high`` to
+``rounded_i``), 14 nand2 and 20 wire buffers: at density 0.33 the multiplier's cells spread
+over a wider area than its logic can afford at ss.
 
 (The figures of that pass are added when it ends.)
