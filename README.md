@@ -21,23 +21,28 @@ described there, with what it reached.
 
 ## Targets and measured results
 
+Figures name their run and commit. `runs/08` is the last whole sign-off run (RTL ebc0931, flow
+a0568e6, eased as its record says); `runs/11` is the routed pass on the current RTL and
+floorplan (dd384c6 and 32ad982), with antenna and ECO rounds left out.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | WNS >= 0 | routed (sign-off): -2.908 ns, 555 of 23,078 endpoints; placed with timing weights: clk_core +0.052, clk_fab +0.340 ns (ideal clocks), after that tree clk_core -0.009 (1 endpoint), clk_fab +0.044 ns | runs/08 (a0568e6), runs/06, runs/07 |
-| hold at ss, tt and ff in func and shift | >= 0 | routed (sign-off): -0.653 ns at ss, -0.489 at tt, -0.296 at ff (up to 69 endpoints); removal -0.190 ns on one AHB register | runs/08 (a0568e6) |
-| throughput | >= 163.8 M bins/s | 163.84 | bench workload, signoff on a7a57c4 |
-| latency, FIFO read to demapper | <= 12 cycles | 11 | bench workload, signoff on a7a57c4 |
-| skew in each domain | <= 0.6 ns | routed at ss: clk_core 1.512, clk_fab 1.828, clk_smp 0.300, clk_ts 0.182 ns; at ff clk_core 0.868, clk_fab 1.180 ns | runs/08, scripts/clock_report.tcl |
-| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | routed, latest register at ss: clk_core 4.071, clk_fab 4.439, clk_smp 2.731, clk_ts 2.667 ns | runs/08, scripts/clock_report.tcl |
+| setup at ss_100C_1v60 | WNS >= 0 | global-route parasitics: clk_core -2.008 ns (607 endpoints), clk_fab -1.122 ns (1); routed (sign-off, runs/08): -2.908 ns | runs/11 (32ad982), runs/08 (a0568e6) |
+| hold at ss, tt and ff in func and shift | >= 0 | global-route parasitics at ss and ff: clk_core +0.080, clk_fab -0.306 ns (2 endpoints); routed (sign-off, runs/08): -0.653 ns at ss, -0.489 at tt, -0.296 at ff | runs/11, runs/08 |
+| throughput | >= 163.8 M bins/s | 163.84 | bench workload, signoff on dd384c6 |
+| latency, FIFO read to demapper | <= 12 cycles | 11 | bench workload, signoff on dd384c6 |
+| skew in each domain | <= 0.6 ns | routed at ss (runs/08): clk_core 1.512, clk_fab 1.828, clk_smp 0.300, clk_ts 0.182 ns | runs/08, scripts/clock_report.tcl |
+| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | mean register arrival after the tree, placement parasitics: clk_core 2.861, clk_fab 2.870, clk_smp 2.488, clk_ts 2.554 ns (runs/11); routed latest at ss (runs/08): clk_core 4.071, clk_fab 4.439 ns | runs/11, runs/08 |
 | hold buffers and delay cells | <= 8% of cell area | 0.40% (357 cells) | runs/08, scripts/area_report.tcl |
-| static IR drop | <= 3% per rail | 0.64% VPWR, 0.61% VGND at 162 mW, fed at the strap ends (estimate: typical-only SRAM power) | runs/08, signoff ir |
-| global route overflow | 0 | 650 edges (placed without timing weights); 80 with timing weights (stopped attempt) | runs/08 |
-| utilization at the floorplan | 45% | 44.97% at the floorplan; 48.95% standard cells and macros as routed | runs/06, runs/08 |
-| outline | 5:1 | 5721.48 x 1145.12 um at the frozen netlist | runs/06 |
-| cells as placed | about 38,000 (plan estimate) | about 100,000 | runs/06, runs/08 |
-| synthesized cells | <= 114,000 (1.5 x 76,000) | 86,878 | runs/06 |
-| RTL coverage | >= 90% lines and branches | passes (signoff coverage) | signoff run of runs/08 |
-| mutants | >= 85% of 30, >= 70% of 20 control | passes (28 of 30, 20 of 20) | signoff run of runs/08 (`runs/03`) |
+| static IR drop | <= 3% per rail | 0.64% VPWR, 0.61% VGND at 162 mW (estimate: typical-only SRAM power) | runs/08, signoff ir |
+| global route overflow | 0 | 71 after the clock tree, all in the south channel at lane 0's pins; 0 in the probe route of the same placement before the tree | runs/11 |
+| outline | 5:1, at most 6,551,781 um2 | 5721.48 x 1145.12 um, frozen | runs/06, `FLOOR_DIE` |
+| utilization at the floorplan | 45% at freeze | 44.97% at freeze; 43.5% with the area mapping | runs/06, runs/10 |
+| cells as placed | about 38,000 (plan estimate) | 81,028 synthesized; the plan now gives each unit's synthesized count | runs/10, runs/11 |
+| synthesized cells | <= 114,000 (1.5 x 76,000) | 81,028 | runs/11 |
+| RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | signoff on dd384c6 |
+| mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | signoff on dd384c6 |
+| CI | about 20 minutes | 10 min 53 s in a fresh clone | `.ci/run` on a37a865 |
 
 ## What is closed and what is open
 
