@@ -41,12 +41,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   # Repair on the extracted parasitics
+  # No buffer removal while the incremental route is open (GRT-0013, runs/11).
   # Slew and capacitance first: a detour at global route left a clock-gate
   # enable net of 0.52 pF with a 5 ns slew that placement parasitics hid
   # (runs/07).
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
   detailed_placement
