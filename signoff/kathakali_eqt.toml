@@ -55,8 +55,13 @@ reason = "each reset asserts asynchronously and is released through the two-stag
 # crosses under the binary register's name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.write_gray", "u_ingress.write_binary[4]", "u_ingress.read_gray", "u_ingress.read_binary[4]"]
-reason = "the ingress FIFO's Gray pointers, each into a two-stage sync_cell of the reading clock"
+from = ["u_ingress.write_gray", "u_ingress.write_binary[4]"]
+reason = "the ingress FIFO's write pointer in Gray code, into a two-stage sync_cell on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.read_gray[*]_reg", "u_ingress.read_binary[4]_reg"]
+reason = "the ingress FIFO's read pointer in Gray code, into a two-stage sync_cell on clk_smp"
 
 [[crossing]]
 scheme = "synchroniser"
