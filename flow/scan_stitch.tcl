@@ -244,6 +244,19 @@ foreach chain $fab_tails item $fab_ends {
   dict set ends $chain $item
 }
 
+# Keep a poor end off the end of a run
+# The last flop of a domain's run feeds a lockup latch, and a synchronizer's
+# first stage must feed its second stage alone, so the last flop that may end
+# a chain is moved to the end of the run.
+proc good_tail {run} {
+  for {set index [expr {[llength $run] - 1}]} {$index >= 0} {incr index -1} {
+    if {![poor_end [lindex $run $index 0]]} {
+      return [concat [lreplace $run $index $index] [list [lindex $run $index]]]
+    }
+  }
+  return $run
+}
+
 # Order each chain
 # From its start the chain goes east through its band of clk_core flops,
 # visits other clocks one domain at a time, and comes back west through its
@@ -274,7 +287,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set outward [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1]
     set homeward [serpentine [lrange $sorted $half end] 0]
   }
-  set outward [concat [list [lindex $starts $chain]] $outward]
+  set outward [good_tail [concat [list [lindex $starts $chain]] $outward]]
   lappend homeward [dict get $ends $chain]
 
   # Visit other clocks in between
@@ -288,9 +301,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set west [serpentine $items 1]
     set east [serpentine $items 0]
     if {abs([lindex $west 0 1] - $last_x) <= abs([lindex $east 0 1] - $last_x)} {
-      set middle [concat $middle $west]
+      set middle [concat $middle [good_tail $west]]
     } else {
-      set middle [concat $middle $east]
+      set middle [concat $middle [good_tail $east]]
     }
   }
   lappend sequences [concat $outward $middle $homeward]

@@ -117,33 +117,53 @@ proc left {name} {lindex [dict get $::box_of $name] 0}
 proc bottom {name} {lindex [dict get $::box_of $name] 1}
 proc right {name} {lindex [dict get $::box_of $name] 2}
 proc top {name} {lindex [dict get $::box_of $name] 3}
-foreach name {u_coef_bank0 u_coef_bank1 u_coef_bank2 u_coef_bank3} {
+# The report SRAMs stand in the south row west of lane 0's banks, or in the
+# north row beside the burst map SRAM (FLOOR_REPORT_SOUTH)
+set report_south $::env(FLOOR_REPORT_SOUTH)
+set south_row {u_coef_bank0 u_coef_bank1 u_coef_bank2 u_coef_bank3}
+set north_row {u_map_ram u_modem_low u_modem_high}
+if {$report_south} {
+  lappend south_row u_report_ram0 u_report_ram1
+} else {
+  lappend north_row u_report_ram0 u_report_ram1
+}
+foreach name $south_row {
   result [expr {[top $name] < $middle_y}] "$name is in the south row"
 }
-foreach name {u_map_ram u_report_ram0 u_report_ram1 u_modem_low u_modem_high} {
+foreach name $north_row {
   result [expr {[bottom $name] > $middle_y}] "$name is in the north row"
 }
 result [expr {[right u_coef_bank1] < $centre_x && [left u_coef_bank2] > $centre_x}] "lane 0 banks west and lane 1 banks east of the centre"
-result [expr {[right u_map_ram] < [left u_report_ram0] && [right u_report_ram0] < [left u_report_ram1] \
-  && [right u_report_ram1] < $centre_x}] "burst map and report SRAMs at the west end of the north row"
+if {$report_south} {
+  result [expr {[right u_map_ram] < $centre_x}] "burst map SRAM at the west end of the north row"
+  result [expr {[right u_report_ram0] < [left u_report_ram1] && [right u_report_ram1] < [left u_coef_bank0]}] \
+    "report SRAMs west of lane 0's banks in the south row"
+  set pairs {u_report_ram0 u_report_ram1 u_report_ram1 u_coef_bank0}
+} else {
+  result [expr {[right u_map_ram] < [left u_report_ram0] && [right u_report_ram0] < [left u_report_ram1] \
+    && [right u_report_ram1] < $centre_x}] "burst map and report SRAMs at the west end of the north row"
+  set pairs {u_map_ram u_report_ram0 u_report_ram0 u_report_ram1}
+}
 result [expr {[left u_modem_low] > $centre_x && [right u_modem_low] < [left u_modem_high]}] "modem table at the east end of the north row"
 
 # Check channels and gaps
 set gap $::env(FLOOR_MACRO_GAP)
-foreach {west east} {u_map_ram u_report_ram0 u_report_ram0 u_report_ram1 u_modem_low u_modem_high u_coef_bank0 u_coef_bank1 u_coef_bank2 u_coef_bank3 u_coef_bank1 u_coef_bank2} {
+foreach {west east} [concat $pairs {u_modem_low u_modem_high u_coef_bank0 u_coef_bank1 u_coef_bank2 u_coef_bank3 u_coef_bank1 u_coef_bank2}] {
   set space [expr {[left $east] - [right $west]}]
   result [expr {$space >= $gap - 0.46}] [format "%.2f um between %s and %s, at least %s" $space $west $east $gap]
 }
 set edge $::env(FLOOR_EDGE_CHANNEL)
-foreach name {u_coef_bank0 u_coef_bank1 u_coef_bank2 u_coef_bank3} {
+foreach name $south_row {
   set space [expr {[bottom $name] - $core_y0}]
   result [expr {$space >= $edge}] [format "%.2f um channel between %s port 1 and the south edge, at least %s" $space $name $edge]
 }
-foreach name {u_map_ram u_report_ram0 u_report_ram1 u_modem_low u_modem_high} {
+foreach name $north_row {
   set space [expr {$core_y1 - [top $name]}]
   result [expr {$space >= $edge}] [format "%.2f um channel between %s port 1 and the north edge, at least %s" $space $name $edge]
 }
-foreach {name space} [list u_map_ram [expr {[left u_map_ram] - $core_x0}] u_modem_high [expr {$core_x1 - [right u_modem_high]}]] {
+set west_macro [expr {$report_south ? "u_report_ram0" : "u_map_ram"}]
+foreach {name space} [list u_map_ram [expr {[left u_map_ram] - $core_x0}] $west_macro [expr {[left $west_macro] - $core_x0}] \
+    u_modem_high [expr {$core_x1 - [right u_modem_high]}]] {
   result [expr {$space >= 14.0}] [format "%.2f um between %s and the core edge leaves tapped rows" $space $name]
 }
 
