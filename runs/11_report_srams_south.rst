@@ -138,4 +138,85 @@ The worst setup paths are now inside lane 1's complex multiplier (``first_high``
 ``rounded_i``), 14 nand2 and 20 wire buffers: at density 0.33 the multiplier's cells spread
 over a wider area than its logic can afford at ss.
 
-(The figures of that pass are added when it ends.)
+The detailed route then took 806 s with 14 threads and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 1251 net violations.
+
+The ECO stage (no round) took 79 s, fill and the final database 45 s, stream-out 12 s.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/kathakali_eqt.toml -D build=r11 -j 8 --record`` on that database (about
+41 minutes; DRC 2,437 s)::
+
+   SIGNOFF FAIL kathakali_eqt (not signed off): 20 passed; failed: rtl, crossings, routing,
+   drc, lvs; open: antenna, slack, clocks, electrical
+
+rtl, routing, drc and lvs failed only on their pending rows of run 08, which found nothing under
+them and are removed. crossings failed on two causes: the read-side Gray pointer was unlisted
+once the write and read pointers shared one ``[[crossing]]`` entry (split in two; ``--only
+crossings`` on the same database then passes every synchroniser item), and
+``u_reset_ts.stage1_reg`` ended a clk_ts run of a scan chain, so it fed the lockup latch
+``scan_lockup_7_4`` besides its second stage. The stitching now ends every run on a flop that
+may end a chain (401fa27); a trial stitching puts ``u_reset_ts/stage2_reg`` before that latch,
+and the sign-off check of it waits for the next whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 08
+     - Run 11
+   * - setup at ss, func
+     - -2.908 ns, 555 endpoints
+     - -2.265 ns, 317 of 23,226 (lane 1 multiplier)
+   * - setup at ss, shift
+     - passed
+     - -0.493 ns, 43 (rst_core_n into u_ahb/u_status with the synchronizer bypassed)
+   * - hold at ss, tt, ff
+     - -0.653, -0.489, -0.296 ns, up to 69 endpoints
+     - -0.630, -0.426, -0.248 ns, 1 or 2 endpoints (coef_bank1 read-register scan path)
+   * - global route overflow
+     - 650
+     - 71
+   * - routing markers, DRC, LVS
+     - 39 markers and 8 shorts; 1 m5.2; 1 short
+     - none; none; clean
+   * - rtl check
+     - 81 registers differ
+     - passes
+   * - antenna nets
+     - 776
+     - 1,251 (no diode rounds in either)
+   * - clock-pin slew at tt
+     - 1,653 ps on 2,178 pins
+     - 1,413 ps on 2,185 of 11,331 pins (coef_bank1 read registers)
+   * - port skew clk_core at ss
+     - 0.956 ns
+     - 0.924 ns (5 of 418 port registers)
+   * - pin slew over 0.5 ns at ss
+     - 7,677 pins, worst 7.72 ns
+     - 4,504 pins, worst 5.39 ns (scan enables of coef_bank3's read registers)
+   * - static IR drop (estimate)
+     - 0.64% VPWR, 0.61% VGND at 162 mW
+     - 0.59% VPWR, 0.51% VGND at 171 mW
+   * - synthesized cells
+     - 86,878
+     - 81,019
+
+The project's own checks on the same database (``make own_checks``): scan flush and the
+four-state reset check pass; the hold-buffer share is 0.28% at final (163 cells added by the
+tree, 104 by shift-mode hold, 1 at global route); the clock report fails with clk_core's latest
+register at 3.556 ns and clk_fab's at 3.753 ns at ss (limit 3.5) and skew of 0.940 and
+1.026 ns; the hold report (OpenRCX parasitics) fails on one or two clk_fab endpoints, worst
+-0.282 ns at ss.
+
+The read registers of the coefficient banks and report SRAMs sit in the south edge channel,
+where the routed clock leaves and scan-enable leaves to them are slow (1.4 ns clock slew at tt,
+5.4 ns scan-enable slew at ss), and the overflow is there too. That channel, lane 0's pin gap,
+the multiplier spread at density 0.33 and the burst map input are the next pass's work.
+
+A copy of the routed database was routed again with the default antenna rounds (three) while the
+sign-off ran: the rounds left 25 nets after the second round. It had no sign-off run.

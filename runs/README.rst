@@ -106,3 +106,12 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 15 (density 0.33, without timing weights); see run 11
      -
      - 80,990 synthesized, 559,835 um2 of cells
+   * - ``11_report_srams_south.rst``
+     - dd384c6 RTL, flow 32ad982 (no antenna rounds, no ECO round)
+     - GDS and whole sign-off run
+     - -2.265 (sign-off, ss)
+     - -111.9 (317 endpoints)
+     - -0.630 ns at ss, -0.248 ns at ff (1 or 2 endpoints, sign-off)
+     - 71 (0 in the probe route before the tree)
+     - 0 router markers; sign-off DRC and LVS clean
+     - 81,028 synthesized

@@ -2,16 +2,16 @@ name,figure,value
 kathakali_eqt,bench_cycles,56331
 kathakali_eqt,bench_latency_cycles,11
 kathakali_eqt,bench_throughput_mbins,163.84
-kathakali_eqt,cell_area_um2,855357
+kathakali_eqt,cell_area_um2,926240
 kathakali_eqt,core_area_um2,6.40454e+06
 kathakali_eqt,die_area_um2,6.55178e+06
-kathakali_eqt,excepted_endpoints,3842
+kathakali_eqt,excepted_endpoints,3726
 kathakali_eqt,exceptions,15
-kathakali_eqt,hold_slack_ns,-0.653256
+kathakali_eqt,hold_slack_ns,-0.630061
 kathakali_eqt,max_delays_ns,9.76562
 kathakali_eqt,period_ns,12.207
-kathakali_eqt,power_mw,162.173
-kathakali_eqt,setup_slack_ns,-2.90829
-kathakali_eqt,synth_cells,86869
-kathakali_eqt,timed_endpoints,47936
-kathakali_eqt,wire_length_um,4.99222e+06
+kathakali_eqt,power_mw,170.981
+kathakali_eqt,setup_slack_ns,-2.26484
+kathakali_eqt,synth_cells,81019
+kathakali_eqt,timed_endpoints,47568
+kathakali_eqt,wire_length_um,6.01237e+06

@@ -7,41 +7,45 @@ burst map, and are equalized, sliced and LMS-trained by two lanes in step, one b
 power and MER reports. It is a flat block, `kathakali_eqt`, on sky130hd with four clocks, nine
 SRAM macros and eight scan chains.
 
-![routed layout](runs/08_final.png)
+![routed layout](runs/11_final.png)
 
-**Status: not signed off.** The last whole sign-off run is that of `runs/08` (RTL ebc0931,
-flow a0568e6, placed without timing weights, no antenna or ECO rounds): SIGNOFF FAIL, with its
-misses in `signoff/pending`. Since then the netlist is mapped for area under a delay target
-(80,990 cells against 86,878), the scan enable is a buffer tree (detailed placement in minutes
-instead of 42), placement runs at density 0.33 with the placer's routability mode, the report
-SRAMs stand in the south row, and a timing-weighted placement of the full design routes
-globally with no overflow in the probe route (`runs/10`, `runs/11`). The RTL changed for the
-reports and reviews listed under RTL freeze. The routed pass of `runs/11` on all of it is
-described there, with what it reached.
+**Status: not signed off.** The last whole sign-off run is that of `runs/11` (RTL dd384c6,
+flow 32ad982, routed GDS): with the pending rows of that run, antenna, slack, clocks and
+electrical stay open and crossings has one listed miss (a scan chain that ran through a reset
+synchronizer's first stage, fixed in the flow after the run). Routing, DRC, LVS and the rtl
+check passed. That pass ran without the antenna repair at global route, the diode rounds after
+the detailed route and the ECO round, because with 71 overflowed edges left the diode repair
+stalls in the router (`runs/11`). Since `runs/08` the netlist is mapped for area under a delay
+target (81,019 cells against 86,878), the scan enable is a buffer tree, placement runs at
+density 0.33 with the placer's routability mode, the report SRAMs stand in the south row, and
+the RTL changed for the reports and reviews listed under RTL freeze.
 
 ## Targets and measured results
 
-Figures name their run and commit. `runs/08` is the last whole sign-off run (RTL ebc0931, flow
-a0568e6, eased as its record says); `runs/11` is the routed pass on the current RTL and
-floorplan (dd384c6 and 32ad982), with antenna and ECO rounds left out.
+Figures name their run and commit. `runs/11` is the last whole sign-off run (RTL dd384c6, flow
+32ad982, without antenna and ECO rounds); `runs/signoff.csv` holds its recorded figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | WNS >= 0 | global-route parasitics: clk_core -2.008 ns (607 endpoints), clk_fab -1.122 ns (1); routed (sign-off, runs/08): -2.908 ns | runs/11 (32ad982), runs/08 (a0568e6) |
-| hold at ss, tt and ff in func and shift | >= 0 | global-route parasitics at ss and ff: clk_core +0.080, clk_fab -0.306 ns (2 endpoints); routed (sign-off, runs/08): -0.653 ns at ss, -0.489 at tt, -0.296 at ff | runs/11, runs/08 |
-| throughput | >= 163.8 M bins/s | 163.84 | bench workload, signoff on dd384c6 |
-| latency, FIFO read to demapper | <= 12 cycles | 11 | bench workload, signoff on dd384c6 |
-| skew in each domain | <= 0.6 ns | routed at ss (runs/08): clk_core 1.512, clk_fab 1.828, clk_smp 0.300, clk_ts 0.182 ns | runs/08, scripts/clock_report.tcl |
-| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | mean register arrival after the tree, placement parasitics: clk_core 2.861, clk_fab 2.870, clk_smp 2.488, clk_ts 2.554 ns (runs/11); routed latest at ss (runs/08): clk_core 4.071, clk_fab 4.439 ns | runs/11, runs/08 |
-| hold buffers and delay cells | <= 8% of cell area | 0.40% (357 cells) | runs/08, scripts/area_report.tcl |
-| static IR drop | <= 3% per rail | 0.64% VPWR, 0.61% VGND at 162 mW (estimate: typical-only SRAM power) | runs/08, signoff ir |
-| global route overflow | 0 | 71 after the clock tree, all in the south channel at lane 0's pins; 0 in the probe route of the same placement before the tree | runs/11 |
-| outline | 5:1, at most 6,551,781 um2 | 5721.48 x 1145.12 um, frozen | runs/06, `FLOOR_DIE` |
+| setup at ss_100C_1v60 | WNS >= 0 | func -2.265 ns (317 of 23,226 endpoints, lane 1's multiplier); shift -0.493 ns (43) | runs/11, sign-off |
+| hold at ss, tt and ff in func and shift | >= 0 | -0.630 ns at ss, -0.426 at tt, -0.248 at ff, one or two endpoints on a coef_bank1 read-register scan path | runs/11, sign-off |
+| throughput | >= 163.8 M bins/s | 163.84 | runs/11, sign-off bench |
+| latency, FIFO read to demapper | <= 12 cycles | 11 | runs/11, sign-off bench |
+| skew in each domain | <= 0.6 ns | routed at ss: clk_core 0.940, clk_fab 1.026, clk_smp 0.185, clk_ts 0.189 ns; over 0.6 ns for clk_core and clk_fab at tt and ff too | runs/11, scripts/clock_report.tcl |
+| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | routed, latest register at ss: clk_core 3.556, clk_fab 3.753, clk_smp 2.466, clk_ts 2.668 ns | runs/11, scripts/clock_report.tcl |
+| port skew (sign-off) | 0.5 ns with macros | clk_core 0.924 ns at ss, 0.600 at tt | runs/11, sign-off clocks |
+| clock-pin slew at tt (sign-off) | 150 ps | 1,413 ps, 2,185 of 11,331 pins over | runs/11, sign-off clocks |
+| hold buffers and delay cells | <= 8% of cell area | 0.28% at final (0.17% after the tree, 0.29% after shift-mode hold) | runs/11, scripts/area_report.tcl |
+| static IR drop | <= 3% per rail | 0.59% VPWR, 0.51% VGND at 171 mW (estimate: typical-only SRAM power) | runs/11, sign-off ir |
+| global route overflow | 0 | 71 after the clock tree, in the south channel at lane 0's pins; 0 in the probe route of the same placement before the tree | runs/11 |
+| routing, DRC, LVS | clean | clean (density not checked by the DRC run) | runs/11, sign-off |
+| antennas | none | 1,251 nets (no diode rounds in this pass) | runs/11, sign-off |
+| outline | 5:1, at most 6,551,781 um2 | 5721.48 x 1145.12 um, frozen | runs/06, sign-off goals |
 | utilization at the floorplan | 45% at freeze | 44.97% at freeze; 43.5% with the area mapping | runs/06, runs/10 |
-| cells as placed | about 38,000 (plan estimate) | 81,028 synthesized; the plan now gives each unit's synthesized count | runs/10, runs/11 |
-| synthesized cells | <= 114,000 (1.5 x 76,000) | 81,028 | runs/11 |
-| RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | signoff on dd384c6 |
-| mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | signoff on dd384c6 |
+| cells as placed | about 38,000 (plan estimate) | 81,019 synthesized; the plan now gives each unit's synthesized count | runs/10, runs/11 |
+| synthesized cells | <= 114,000 (1.5 x 76,000) | 81,019 | runs/11, sign-off size |
+| RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/11, sign-off |
+| mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/11, sign-off |
 | CI | about 20 minutes | 10 min 53 s in a fresh clone | `.ci/run` on a37a865 |
 
 ## What is closed and what is open
@@ -62,26 +66,33 @@ Closed:
   hand-off views with their readback (`make handoff`, `make handoff_check`, passing on the
   routed database of `runs/08`; `doc/integration.rst`).
 - The rtl check's map-loader miss of `runs/08`: register naming after Yosys joined buffer words,
-  and a constant address bit; both fixed and the check passed on that netlist (`runs/09`).
+  and a constant address bit; both fixed, and the check passes in the whole run of `runs/11`.
+- Routing, DRC and LVS of the routed design: clean in `runs/11`.
 - Netlist size and stage run times: 80,990 cells against 86,878; detailed placement 293 s
   against 2,544 s, timing-weighted global placement 1,010 to 1,380 s against 3,664 to 7,400 s
   (`runs/10`).
-- Global-route overflow of a timing-weighted placement: none in the probe route after the
-  report SRAM move, against 5,154 edges before it (`runs/11`).
+- Global-route overflow of a timing-weighted placement before the clock tree: none in the probe
+  route after the report SRAM move, against 5,154 edges before it (`runs/11`).
 - The measured asks as scripts: the hold-buffer share by stage (`scripts/area_report.tcl`) and
   the hold report by domain pair and SRAM pin group (`scripts/hold_report.tcl`), with
-  `scripts/record_tables.tcl` printing both as tables; on `runs/08`, 0.40% of cell area.
+  `scripts/record_tables.tcl` printing both as tables; 0.28% of cell area in `runs/11`.
 
 Open, each also in `signoff/pending` with its figure:
 
-- A whole sign-off run on the current RTL and flow. `runs/08` is the last one, with setup
-  -2.908 ns, hold to -0.653 ns, 650 overflowed global-route edges and the routing, antenna,
-  DRC and LVS markers that overflow caused.
-- Setup after the tree: -0.821 ns on 210 clk_core endpoints in the routed pass of `runs/11`,
-  led by the burst map input (6.1 ns input delay) into the map loader's header decode.
-- Clock trees: latest registers over the 3.5 ns insertion limit and skew over 0.6 ns on routed
-  wires in `runs/08`; clock-pin slew over 150 ps at tt.
-- Hold at ff and in shift, removal on the AHB slave, pin slew and capacitance (`runs/08`).
+- Setup: -2.265 ns at ss inside lane 1's complex multiplier, whose cells spread at density
+  0.33; the burst map input into the map loader's header decode was the worst placed path.
+- Hold at ss, tt and ff on one or two read-register scan paths of coef_bank1, and in shift the
+  rst_core_n path into the AHB status registers with the synchronizer bypassed.
+- Clock trees: clk_core 3.556 ns and clk_fab 3.753 ns latest at ss, skew 0.94 and 1.03 ns,
+  port skew 0.924 ns, clock-pin slew 1,413 ps at tt at the SRAM read registers in the south
+  channel.
+- Pin slew and capacitance: 4,504 pins over 0.5 ns at ss, the worst at the scan enables of the
+  read registers in the south channel.
+- Global route: 71 overflow after the clock tree where lane 0's demapper pins cross the AHB read
+  buses in the south channel. While any is left, the antenna repair at global route stalls in
+  the router, so 1,251 antenna nets stay and the ECO did not run.
+- Crossings: the chain through u_reset_ts's first stage (fixed in the stitching after the run,
+  not yet signed off).
 - The clocked-reset minimum for rst_core_n (6 clk_core cycles) rests on a written worst-case sum
   with 1.8 ns of margin (`doc/design_review.rst`, C1).
 - Clock-pin slew at every clock-tree pin is not an own check: the constraints set no
