@@ -25,6 +25,27 @@ is a setting in ``flow/settings.mk``.
 ``make signoff`` runs every stage from a clean checkout, then the sign-off
 command and the project's own checks (see `Sign-off`_).
 
+Synthesis and placement
+-----------------------
+
+ABC maps each unit with area recovery under a delay target of 8,000 ps
+(``flow/abc_area.script``), which leaves a third of the clk_core period at ss
+for wires and for paths between units. Register arrays are mapped to flops
+before Yosys's memory passes, so that every RTL word keeps a register of its
+own name.
+
+The scan swap builds a tree of buf_4 cells on scan_en, 48 scan flops to a
+leaf in name order. A single net to all 11,000 scan flops made every flop
+resize in the placer's timing repair estimate that net again, and the repair
+then took most of an hour. Global placement runs with timing weights and the
+placer's routability mode at density 0.33. ``make ci`` places without timing
+weights and legalizes without repair (``flow/ci_global_place.tcl``,
+``flow/ci_legalize.tcl``), since it judges no slack.
+
+The setup repairs that run while an incremental global route is open, at
+global route and in the ECO, keep buffer removal off. A removal merges two
+nets, and the router then stopped with GRT-0013.
+
 Timestamp unit
 --------------
 
