@@ -249,11 +249,11 @@ gives the reasons for every exception.
 Resets
 ------
 
-Each clock has its own active-low reset, asserted asynchronously and released through a
-two-stage synchronizer, so logic leaves reset on the second rising edge of its clock after the
-pin rises. While a domain is in reset, none of its ports accepts a transfer. The figures in
-this section follow :doc:`interface` as of run 08 and are to be updated from it with the next
-change to reset assertion.
+Each clock has its own active-low reset. rst_core_n and rst_fab_n are sampled on their own
+clocks, so keep every clock running while any reset is low; they act from the third rising edge
+of their clock after the pin falls. rst_smp_n and rst_ts_n act as soon as the pin falls. While a
+domain is in reset, none of its ports accepts a transfer. :doc:`interface` gives, for each reset,
+the edges at which it acts, what it clears and what survives it.
 
 .. list-table::
    :header-rows: 1
@@ -261,19 +261,17 @@ change to reset assertion.
    * - Reset
      - Minimum length
    * - rst_core_n
-     - 4 clk_core cycles (48.8 ns)
+     - 6 clk_core cycles (73.2 ns)
    * - rst_smp_n
-     - 4 clk_smp cycles (39.1 ns)
+     - 5 clk_smp cycles (48.8 ns)
    * - rst_fab_n
      - 4 clk_fab cycles (97.7 ns)
    * - rst_ts_n
-     - 4 clk_ts cycles (390.7 ns)
+     - 4 clk_ts cycles (390.6 ns)
 
 The lengths count cycles of a running clock. You may apply the resets together, in any order and
-from any state. After rst_fab_n rises, start the first AHB transfer in the third clk_fab cycle
-or later, since transfers in the first two complete with OKAY and no effect. After rst_core_n
-rises, map_ready rises in the third clk_core cycle. :doc:`interface` gives what each reset
-clears and what survives it.
+from any state. After rst_ts_n, send ts_sync at the fourth clk_ts edge after the release or
+later: the timestamp stays invalid, and no map becomes current, until it arrives.
 
 Test mode
 ---------
