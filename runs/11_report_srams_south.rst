@@ -218,5 +218,8 @@ where the routed clock leaves and scan-enable leaves to them are slow (1.4 ns cl
 5.4 ns scan-enable slew at ss), and the overflow is there too. That channel, lane 0's pin gap,
 the multiplier spread at density 0.33 and the burst map input are the next pass's work.
 
-A copy of the routed database was routed again with the default antenna rounds (three) while the
-sign-off ran: the rounds left 25 nets after the second round. It had no sign-off run.
+A copy of the global-routed database was routed again with the default three antenna rounds
+while the sign-off ran (build folder ``r11d``, 2,893 s with the rounds). The router's own check
+found 1,251, then 107, 25 and 13 nets over the ratio, each round ending with no routing
+violation. Its ECO rounds were still running when this record was written, and it had no
+sign-off run.
