@@ -46,7 +46,7 @@ Figures name their run and commit. `runs/11` is the last whole sign-off run (RTL
 | synthesized cells | <= 114,000 (1.5 x 76,000) | 81,019 | runs/11, sign-off size |
 | RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/11, sign-off |
 | mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/11, sign-off |
-| CI | about 20 minutes | 10 min 53 s in a fresh clone | `.ci/run` on a37a865 |
+| CI | about 20 minutes | 9 min 50 s in a fresh clone with an empty HOME | `.ci/run` on 401fa27 |
 
 ## What is closed and what is open
 
@@ -123,7 +123,7 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 10 min 53 s in a fresh clone of a37a865 with an empty HOME (`.ci/run`) |
+| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 9 min 50 s in a fresh clone of 401fa27 with an empty HOME (`.ci/run`) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and the slow-corner timing report |
 | `make gds` | every stage on to the routed, filled database and `final.gds` |
 | `make signoff` | every stage, the whole sign-off run, then `make own_checks` |
