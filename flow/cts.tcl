@@ -192,9 +192,9 @@ dict for {tap place} $tap_places {
 
 # Flatten the small trees behind clock gates
 # The gated registers arrive last, since a gate adds a stage to the regional
-# tree in front of them. Where a gate clocks few registers, its root buffer
-# drives them all and the leaf buffers under it are removed, which saves
-# about 0.15 ns at the slow corner.
+# tree in front of them. Where a gate clocks few registers that lie close
+# together, its root buffer drives them all and the leaf buffers under it are
+# removed, which saves about 0.15 ns at the slow corner.
 proc flatten_gate_tree {gate limit} {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -225,6 +225,20 @@ proc flatten_gate_tree {gate limit} {
     }
   }
   if {[llength $buffers] == 0 || [llength $registers] > $limit} {
+    return 0
+  }
+  # Only a compact group is driven flat: one buffer over a wide group made
+  # leaf nets of up to 1.2 mm, with 703 ps of clock slew at tt (runs/13).
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > $::env(CTS_GATE_FLAT_SPAN)} {
     return 0
   }
   foreach iterm $registers {
@@ -299,6 +313,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $folded root buffers folded"
+
+# Strengthen the inverting taps that took many loads
+# A folded root leaves its tree's first level on the tap. An inverting tap
+# (clkinv_8) drove 16 buffers over up to 790 um with a slew over 0.5 ns at
+# ss (runs/13), so such a tap gets the stronger inverter.
+set strengthened 0
+foreach tap $register_taps {
+  set inst [$block findInst $tap]
+  if {[[$inst getMaster] getName] ne $::env(CTS_TRUNK_TAP_INVERTER)} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[$block findNet $tap] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $::env(CTS_TAP_STRONG_LOADS)} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_TAP_STRONG_INVERTER)]
+    incr strengthened
+  }
+}
+puts "cts: $strengthened inverting taps strengthened"
 
 # Find the leaf nets of a tree
 # Leaves are the nets reached from the root through clock buffers and
@@ -631,6 +668,20 @@ foreach clock {clk_core clk_fab clk_smp clk_ts} {
 }
 close $report
 report_clock_skew >> $build/reports/cts_clocks.txt
+
+# Time hold across the clocks as shift does
+# In shift one tester clock drives all four trees, so the crossings that the
+# functional constraints cut for hold are timed there with all edges at 0.
+# Repaired in the shift stage, whose 40 ns period hides functional setup,
+# their delay cells went onto FIFO entry D pins that lie on the worst
+# functional path, 0.46 ns of it at global route (runs/14). Repaired here
+# with the cuts lifted, they go where functional setup allows. With the cuts
+# lifted, every launch and capture edge of the four clocks starts at 0, so
+# the tightest hold check of a crossing is the one that shift makes.
+foreach {from to} {clk_smp {clk_core clk_fab clk_ts} clk_ts {clk_core clk_fab clk_smp}
+                   {clk_core clk_fab} {clk_smp clk_ts}} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
 
 # Repair setup, then hold with a margin, at both corners
 estimate_parasitics -placement

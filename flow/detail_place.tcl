@@ -120,6 +120,55 @@ foreach macro [$block getInsts] {
 }
 puts "place: $moved SRAM read registers moved beside their pins"
 
+# Take the buffers off constant nets
+# Synthesis buffers a module output that is a constant, and global placement's
+# tie spreading stops at that buffer. The classifier's constant bit 11 of
+# bin_index crossed 2.6 mm from one buf_2 to a register of lane 1, and the
+# antenna repair hung 88 diodes on it, with a slew of 5.5 ns at ss (runs/13).
+# Each such buffer's loads move to the tie's net, and the tie cells are
+# spread to their loads again.
+set unbuffered 0
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ne $::env(SYNTH_TIE)} {
+    continue
+  }
+  foreach output [$tie getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    foreach inst $buffers {
+      set buffered [[$inst findITerm X] getNet]
+      if {$buffered eq "NULL" || [llength [$buffered getBTerms]] > 0} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$buffered getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $buffered
+      incr unbuffered
+    }
+  }
+}
+puts "place: $unbuffered buffers taken off constant nets"
+repair_tie_fanout -separation 5 $::env(SYNTH_TIE)/HI
+repair_tie_fanout -separation 5 $::env(SYNTH_TIE)/LO
+
 # Free the scan controls
 # The functional SDC holds scan_en and test_mode at 0, and repair would then
 # leave their nets, which reach every flop, unbuffered. Sign-off's modes hold
@@ -131,6 +180,71 @@ estimate_parasitics -placement
 # The SRAM address and mask pins are repaired to the SDC's limit, since the
 # run-time Liberty copy has dropped their own.
 buffer_ports -buffer_cell $::env(PLACE_PORT_BUFFER)
+
+# Drive each far-fed SRAM input from beside its pin
+# This follows the port buffers, which cannot go in front of a kept cell.
+# The SRAM views carry no antenna figures, so the flow adds 0.06 um2 of gate
+# to each input. A long net ending on that gate broke the antenna rule on
+# met5 after three diode rounds, and the wire buffers of such nets carried up
+# to 66 diodes each, with slews over 0.5 ns at ss (runs/13). An input whose
+# driver stands further than DPL_SRAM_DRIVER_REACH um from the pin gets a
+# buffer one row outside the macro's halo, on the pin's side, so the long
+# wire ends on a standard cell's gate and the pin's own wire is short. The
+# clock pins are left to the tree. The buffers are not marked dont_touch:
+# repair_design then stopped with RSZ-3006 on a net that fed several of them.
+set halo_x [units $::env(FLOOR_HALO_X)]
+set halo_y [units $::env(FLOOR_HALO_Y)]
+set reach [units $::env(DPL_SRAM_DRIVER_REACH)]
+set driver_master [[ord::get_db] findMaster $::env(DPL_SRAM_DRIVER)]
+set driven 0
+foreach macro [block_instances] {
+  set outline [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || ![regexp {^(addr|din|csb|web|wmask)[01]} $name]
+        || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    set far 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] dx dy
+        set far [expr {abs($dx - $px) + abs($dy - $py) > $reach}]
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set far 1
+    }
+    if {!$far} {
+      continue
+    }
+    # The nearest edge of the outline takes the buffer
+    set width [$driver_master getWidth]
+    set height [$driver_master getHeight]
+    set gaps [list [expr {$px - [$outline xMin]}] [expr {[$outline xMax] - $px}] \
+      [expr {$py - [$outline yMin]}] [expr {[$outline yMax] - $py}]]
+    set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $side {
+      0 { set x [expr {[$outline xMin] - $halo_x - $width}]; set y [expr {$py - $height / 2}] }
+      1 { set x [expr {[$outline xMax] + $halo_x}]; set y [expr {$py - $height / 2}] }
+      2 { set x [expr {$px - $width / 2}]; set y [expr {[$outline yMin] - $halo_y - $height}] }
+      3 { set x [expr {$px - $width / 2}]; set y [expr {[$outline yMax] + $halo_y}] }
+    }
+    set buffer [$macro getName]_${name}_driver
+    regsub -all {[\[\]/]} $buffer _ buffer
+    set pin [get_pins -quiet "[$macro getName]/$name"]
+    if {[llength $pin] != 1} {
+      error "place: no single STA pin for [$macro getName]/$name"
+    }
+    insert_buffer -buffer_cell $::env(DPL_SRAM_DRIVER) -load_pins $pin \
+      -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    incr driven
+  }
+}
+puts "place: $driven SRAM inputs driven from beside their pins"
+
 repair_design
 
 # Legalize

@@ -6,6 +6,19 @@ set_thread_count $::env(ROUTE_THREADS)
 read_built_timing
 set_cell_rules
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Time hold across the clocks as shift does
+# In shift one tester clock drives all four trees, so the crossings that the
+# functional constraints cut for hold are timed there with all edges at 0.
+# Repair saw only the functional constraints after the shift stage, and the
+# routed block missed hold in shift by 0.035 ns at ff on two clk_smp to
+# clk_core endpoints (runs/13). With the cuts lifted, every launch and
+# capture edge of the four clocks starts at 0, so the tightest hold check of
+# a crossing is the one that shift makes.
+foreach {from to} {clk_smp {clk_core clk_fab clk_ts} clk_ts {clk_core clk_fab clk_smp}
+                   {clk_core clk_fab} {clk_smp clk_ts}} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
 set_routing_layers -signal $::env(GRT_MIN_LAYER)-$::env(GRT_MAX_LAYER) \
   -clock $::env(GRT_CLOCK_MIN_LAYER)-$::env(GRT_MAX_LAYER)
 
@@ -58,7 +71,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
   set weak [get_lib_cells -quiet [lmap cell $::env(ECO_WEAK_BUFFERS) {string cat */ $cell}]]
   set_dont_use $weak
-  repair_design
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -verbose
   unset_dont_use $weak
   set_cell_rules

@@ -6,6 +6,19 @@ read_built_timing
 set_cell_rules
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Time hold across the clocks as shift does
+# In shift one tester clock drives all four trees, so the crossings that the
+# functional constraints cut for hold are timed there with all edges at 0.
+# Repair saw only the functional constraints after the shift stage, and the
+# routed block missed hold in shift by 0.035 ns at ff on two clk_smp to
+# clk_core endpoints (runs/13). With the cuts lifted, every launch and
+# capture edge of the four clocks starts at 0, so the tightest hold check of
+# a crossing is the one that shift makes.
+foreach {from to} {clk_smp {clk_core clk_fab clk_ts} clk_ts {clk_core clk_fab clk_smp}
+                   {clk_core clk_fab} {clk_smp clk_ts}} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # Route signals and clocks on met1 to met5
 set_routing_layers -signal $::env(GRT_MIN_LAYER)-$::env(GRT_MAX_LAYER) \
   -clock $::env(GRT_CLOCK_MIN_LAYER)-$::env(GRT_MAX_LAYER)
@@ -38,7 +51,7 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) \
 # without finishing a pass (runs/11). global_route resets its iteration count
 # to 50 when it is not given, so every incremental route states its own.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 global_route -start_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS)
 set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
 detailed_placement

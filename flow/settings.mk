@@ -149,6 +149,12 @@ PLACE_TS_UNITS ?= u_timestamp u_reset_ts
 PLACE_TS_SQUARE ?= 200
 PLACE_TS_EDGE ?= 10
 
+# Detailed placement
+# An SRAM input whose driver stands further than this many um from the pin
+# gets a buffer of this master beside the pin.
+DPL_SRAM_DRIVER_REACH ?= 100
+DPL_SRAM_DRIVER ?= sky130_fd_sc_hd__buf_4
+
 # Checks
 # Asynchronous input pins, bounded by set_max_delay in the constraints
 CHECK_ASYNC_PORTS ?= rst_core_n rst_smp_n rst_fab_n rst_ts_n
@@ -185,8 +191,16 @@ CTS_TRUNK_GATE_INVERTER ?= sky130_fd_sc_hd__clkinv_16
 CTS_TRUNK_PAD_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
 CTS_TRUNK_PAD_STEP ?= 0.2
 CTS_TRUNK_ROUNDS ?= 3
-# A clock gate with up to this many registers drives them through one buffer.
+# A clock gate with up to this many registers drives them through one buffer,
+# where their pins span at most CTS_GATE_FLAT_SPAN um (half-perimeter). Wider
+# groups keep the tree builder's leaves: flat groups of up to 1,200 um gave
+# 2,144 clock pins over 150 ps at tt (runs/13).
 CTS_GATE_FLAT ?= 64
+CTS_GATE_FLAT_SPAN ?= 150
+# An inverting tap that drives more than this many loads after the fold gets
+# the stronger inverter.
+CTS_TAP_STRONG_LOADS ?= 8
+CTS_TAP_STRONG_INVERTER ?= sky130_fd_sc_hd__clkinv_16
 # clk_core and clk_fab mean arrivals are matched within 50 ps at the slow corner.
 CTS_BALANCE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_BALANCE_TOLERANCE ?= 0.05
@@ -222,6 +236,11 @@ GRT_ITERATIONS ?= 100
 GRT_REPAIR_ITERATIONS ?= 3
 GRT_SETUP_MARGIN ?= 0.05
 GRT_HOLD_MARGIN ?= 0.1
+# Slew and capacitance are repaired this many percent inside their limits, for
+# the step from global-route to extracted parasitics: in run 13, 2,953 pins
+# at ss were over 0.5 ns after the ECO's own repair (runs/13).
+GRT_SLEW_MARGIN ?= 10
+GRT_CAP_MARGIN ?= 10
 GRT_DIODE ?= sky130_fd_sc_hd__diode_2
 # Diodes go in at global route, so that the detailed route starts with few
 # antenna faults; 0 leaves them to the detailed route's rounds. With no
@@ -245,6 +264,9 @@ ROUTE_ANTENNA_ROUNDS ?= 3
 # first round had ended clean.
 ECO_ROUNDS ?= 1
 ECO_HOLD_MARGIN ?= 0.02
+# Slew and capacitance margins of the ECO's repair, in percent of the limits
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
 # Diode rounds after the ECO's reroute
 ECO_ANTENNA_ROUNDS ?= 3
 # Extraction of the routed wires: the kit's OpenRCX rules of each RC corner
