@@ -396,6 +396,48 @@ foreach {iterm root} $sram_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
 }
 
+# Hang the named launch registers on their taps
+# Every failing setup path of the release run (70 of the 71 paths below
+# 0.3 ns at ss) starts at lane 1's write_valid_18 register, which feeds the
+# classifier's issue gate through the bank-hold prediction; its leaf arrived
+# 0.40 ns after the FIFO entry registers that capture the paths (runs/13),
+# and 0.59 ns after on global-route parasitics in runs/14's trial. Each
+# register named in CTS_EARLY_REGISTERS leaves its leaf for the tap above it,
+# which carries the clock upright one or two buffer stages earlier. Its
+# input comes from the previous stage of its own lane pipeline and its
+# outputs go to the lane's write-back and to the prediction logic, so the
+# earlier clock costs setup only on that one short input path, and the hold
+# repair that follows sees the earlier launch.
+set early_registers {}
+foreach name $::env(CTS_EARLY_REGISTERS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no register $name for CTS_EARLY_REGISTERS"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set tap ""
+  while {$tap eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [dict exists $tap_places [$driver getName]]} {
+      set tap $net
+    } elseif {$driver ne "" && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "cts: no tap above $name"
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  dict set early_registers $name 1
+  puts "cts: $name on tap net [$tap getName]"
+}
+
 # Legalize the tree
 set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
 detailed_placement
@@ -508,13 +550,15 @@ for {set round 1} {$round <= $::env(CTS_TRUNK_ROUNDS)} {incr round} {
 # and SRAM clock pins stay where they hang, since their late arrival would
 # otherwise set the target. A buffer adds about as much as the target allows,
 # so the latest leaf moves by little. Late leaves cannot be made earlier this
-# way, so the insertion stays that of the latest leaf.
+# way, so the insertion stays that of the latest leaf. Registers hung on their
+# taps on purpose are left out.
 proc leaf_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]
-        || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string is double -strict $arrival] || [[$inst getMaster] isBlock]
+        || [dict exists $::early_registers [$inst getName]]} {
       continue
     }
     set net [get_nets -of_objects $pin]

@@ -201,6 +201,9 @@ CTS_GATE_FLAT_SPAN ?= 150
 # the stronger inverter.
 CTS_TAP_STRONG_LOADS ?= 8
 CTS_TAP_STRONG_INVERTER ?= sky130_fd_sc_hd__clkinv_16
+# Registers clocked from their column's tap rather than a leaf, for setup
+# (useful skew, runs/13 and runs/14).
+CTS_EARLY_REGISTERS ?= u_lane1/write_valid_18_reg
 # clk_core and clk_fab mean arrivals are matched within 50 ps at the slow corner.
 CTS_BALANCE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_BALANCE_TOLERANCE ?= 0.05
