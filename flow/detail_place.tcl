@@ -120,6 +120,116 @@ foreach macro [$block getInsts] {
 }
 puts "place: $moved SRAM read registers moved beside their pins"
 
+# Gather each named net's driver beside its latest input
+# The classifier's issue gate (a nand3 and the inverter that drives fifo_pop)
+# stood at x = 700 um beside the rest of the classifier, while its late input,
+# lane 1's bank-hold prediction, joins at x = 1,780 um and fifo_pop's critical
+# loads, the FIFO entry registers, stand at x = 3,000 to 3,500 um. The worst
+# path of runs/13 and runs/14 went west 1.1 mm to the gate and came back east
+# 2.3 mm, about 3.8 ns of its 11.6 ns on wires and buffers. For each net in
+# DPL_LATE_GATHER_NETS the walk goes back from its driver along the latest
+# input on placement parasitics: gates within DPL_LATE_GATHER_NEAR um of the
+# driver move with it, buffers are passed, and the first other cell is the
+# source, beside which the gates are put. The buffers passed and the buffers
+# under the net, laid for the old place, are removed, and repair_design below
+# buffers the nets again. Loads beside the old place keep the wire that the
+# late input crossed before; the gates' other inputs, from registers early in
+# the cycle, take the longer wire.
+proc input_iterms {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+estimate_parasitics -placement
+foreach name $::env(DPL_LATE_GATHER_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "place: no net $name for DPL_LATE_GATHER_NETS"
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [is_buffer $driver]} {
+    error "place: net $name has no gate driver"
+  }
+  set chain [list $driver]
+  set passed {}
+  lassign [$driver getLocation] old_x old_y
+  set gate $driver
+  set source ""
+  while {$source eq ""} {
+    set latest ""
+    set latest_arrival -1e9
+    foreach iterm [input_iterms $gate] {
+      set pin [get_pins -quiet "[$gate getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $arrival] && $arrival > $latest_arrival} {
+          set latest_arrival $arrival
+          set latest $iterm
+        }
+      }
+    }
+    if {$latest eq ""} {
+      error "place: no timed input in front of $name"
+    }
+    set previous [net_driver [$latest getNet]]
+    if {$previous eq ""} {
+      error "place: no cell drives the latest input in front of $name"
+    }
+    lassign [$previous getLocation] px py
+    if {[is_buffer $previous]} {
+      lappend passed $previous
+      set gate $previous
+    } elseif {abs($px - $old_x) + abs($py - $old_y) > [units $::env(DPL_LATE_GATHER_NEAR)]
+        || [$previous findITerm CLK] ne "NULL"} {
+      set source $previous
+    } elseif {[llength $chain] >= 4} {
+      error "place: more than four gates in front of $name stand together"
+    } else {
+      lappend chain $previous
+      set gate $previous
+    }
+  }
+  # The buffer tree under the net
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending below]
+    foreach iterm [$below getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        lappend passed $inst
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $passed] > 0} {
+    remove_buffers {*}[lmap inst $passed {$inst getName}]
+  }
+  lassign [$source getLocation] x y
+  foreach inst $chain {
+    $inst setLocation $x $y
+  }
+  puts [format "place: driver of %s, %d gates, moved from (%.0f, %.0f) to (%.0f, %.0f) um, beside %s; %d buffers removed" \
+    $name [llength $chain] [microns $old_x] [microns $old_y] [microns $x] [microns $y] [$source getName] [llength $passed]]
+}
+
 # Take the buffers off constant nets
 # Synthesis buffers a module output that is a constant, and global placement's
 # tie spreading stops at that buffer. The classifier's constant bit 11 of

@@ -154,6 +154,11 @@ PLACE_TS_EDGE ?= 10
 # gets a buffer of this master beside the pin.
 DPL_SRAM_DRIVER_REACH ?= 100
 DPL_SRAM_DRIVER ?= sky130_fd_sc_hd__buf_4
+# Nets whose driver moves beside its latest input (the classifier's issue
+# gate, runs/14)
+DPL_LATE_GATHER_NETS ?= fifo_pop
+# Gates within this many um of the net's driver move with it.
+DPL_LATE_GATHER_NEAR ?= 100
 
 # Checks
 # Asynchronous input pins, bounded by set_max_delay in the constraints
