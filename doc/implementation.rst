@@ -50,6 +50,39 @@ column, one row outside the macro's halo. Timing weights had pulled them up
 to 150 um from the pins, and a dout pin may carry only 27.6 fF (33.15 fF was
 extracted in ``runs/11``).
 
+The classifier's issue gate, the nand3 and inverter that drive ``fifo_pop``,
+stood at x = 700 um beside the rest of the classifier, while its late input,
+lane 1's bank-hold prediction, joins at x = 1,780 um and its critical loads,
+the FIFO entry registers, stand at x = 3,000 to 3,500 um. The worst setup path
+of ``runs/13`` went 1.1 mm west to the gate and 2.3 mm back east, about 3.8 ns
+of its 11.6 ns on wires and buffers. ``flow/detail_place.tcl`` walks back from
+the driver of each net in ``DPL_LATE_GATHER_NETS`` (``fifo_pop``) along the
+latest input on placement parasitics, takes the gates within 100 um of the
+driver with it, passes buffers, and puts the gates beside the first other
+cell, the nor4 where bank_hold joins. The buffers that were laid for the old
+place are removed (7 in ``runs/14``), and repair_design buffers the nets
+again. Loads beside the old place keep the wire that the late input crossed
+before; the gates' other inputs, from registers early in the cycle, take the
+longer wire.
+
+Synthesis puts a buffer on each module output that is a constant, and the tie
+spreading of global placement stops at that buffer. The classifier's constant
+bit 11 of ``bin_index`` crossed 2.6 mm from one buf_2 to a register of lane 1,
+and the antenna repair hung 88 diodes on it, with a slew of 5.5 ns at ss
+(``runs/13``). ``flow/detail_place.tcl`` moves the loads of every buffer that a
+tie cell drives onto the tie's net, removes the buffer, and spreads the tie
+cells to their loads again (72 buffers in ``runs/14``).
+
+The SRAM views carry no antenna figures, so the flow gives each SRAM input
+0.06 um2 of gate. A long net ending on that gate broke the antenna rule on
+met5 after three diode rounds, and the wire buffers of such nets carried up to
+66 diodes each, with slews over 0.5 ns at ss (``runs/13``). Each SRAM input
+(addr, din, csb, web, wmask) whose driver stands more than 100 um from the pin
+gets a buf_4 one row outside the macro's halo on the pin's side, so the long
+wire ends on a standard cell's gate (308 inputs in ``runs/14``). The buffers
+are not marked dont_touch: repair_design stopped with RSZ-3006 on a net that
+fed several of them.
+
 The setup repairs that run while an incremental global route is open, at
 global route and in the ECO, keep buffer removal off. A removal merges two
 nets, and the router then stopped with GRT-0013.
@@ -98,17 +131,22 @@ Taps
    more than 300 registers gets one tap for each 300, split from south to
    north. The tree builder is given the tap nets alone, so the trunk is not
    buffered again, and the root buffer that it puts under every tap is folded
-   into the tap.
+   into the tap. An inverting tap that then drives more than eight loads
+   becomes a clkinv_16: clkinv_8 taps drove 16 buffers over up to 790 um with
+   slews over 0.5 ns at ss (``runs/13``).
 
 Clock gates
    The clock gates (107 sdlclkp_2 cells on clk_core) hang on taps of their
    own, a clkbuf_16 or clkinv_16 that drives the gates of its column with no
    tree in between. A gate and the tree behind it then stand in for the
    regional tree in front of an ungated register. Behind a gate with up to
-   64 registers the leaf buffers are removed and the gate's root buffer
-   drives the registers itself. Hung on the register leaves, as the tree
-   builder does, the gated registers arrived about 0.9 ns after their
-   neighbours.
+   64 registers whose clock pins span at most 150 um (half-perimeter) the
+   leaf buffers are removed and the gate's root buffer drives the registers
+   itself. Until run 13 the span was not bounded, and one clkbuf_16 drove up
+   to 48 registers over 1.2 mm: 2,144 clock pins were over the 150 ps slew
+   limit at tt, the worst at 703 ps (``runs/13``). Hung on the register
+   leaves, as the tree builder does, the gated registers arrived about 0.9 ns
+   after their neighbours.
 
 Tap balance
    Taps near the centre see the trunk earlier, and a column with few sinks
@@ -134,6 +172,17 @@ Skew
    out of this step, so that their arrival does not set the target. The
    latest leaf is not moved, so this does not lengthen the insertion delay.
 
+Useful skew
+   Every failing setup path of the release run started at lane 1's
+   ``write_valid_18`` register, which feeds the classifier's issue gate
+   through the bank-hold prediction, and its leaf arrived 0.40 ns after the
+   FIFO entry registers that capture those paths (``runs/13``). A register
+   named in ``CTS_EARLY_REGISTERS`` is moved from its leaf onto the tap above
+   it, which carries the clock upright one or two buffer stages earlier, and
+   the skew step leaves it there. Its only input comes from the previous
+   stage of the lane pipeline, so the earlier clock costs setup on that one
+   short path, and the hold repair that follows sees the earlier launch.
+
 clk_core and clk_fab
    The two clocks come from one root and are timed both ways, so their mean
    register arrivals are matched at the slow corner. The earlier tree is
@@ -146,7 +195,16 @@ Repair
    arrival of the propagated clocks. Setup is then repaired with a 50 ps
    margin, and hold with a 100 ps margin, at the slow and fast corners
    together. scan_en and test_mode are left free during repair, so the scan
-   paths get hold repair in every tree.
+   paths get hold repair in every tree. Hold across the clocks is repaired
+   here too, with the functional constraints' hold cuts between the clocks
+   lifted: all four clocks have their edges at 0, so the tightest hold check
+   of a crossing is the one that shift makes with one tester clock. Repaired
+   in the shift stage instead, whose 40 ns period hides functional setup,
+   the delay cells went onto FIFO entry D pins on the worst functional path,
+   0.46 ns of them on global-route parasitics in a trial of ``runs/14``. The
+   global route stage and the ECO lift the same cuts, so the routed block's
+   shift hold across the clocks is repaired as well: run 13 missed it by
+   0.035 ns at ff on two clk_smp to clk_core endpoints.
 
 Shift repair
    In shift the reset pins bypass their synchronizers and reach the
@@ -161,9 +219,9 @@ Shift repair
    trees into clk_core registers break hold there although the functional
    repair has seen them as crossings. ``flow/shift_hold.tcl`` reads the
    shift constraints on the built tree and repairs hold with the same
-   100 ps margin. The library's hold check on a scan flop's D input has no
-   condition on the scan enable, so those inputs are repaired too. On the
-   trial database this took 680 delay cells for 121 endpoints.
+   100 ps margin, for what the clock tree stage's repair has left. The
+   library's hold check on a scan flop's D input has no condition on the
+   scan enable, so those inputs are repaired too.
 
 Routing
 -------
@@ -180,7 +238,9 @@ shorts, and cleared them all by the tenth. Keeping back 60% and 45% of met1 and
 met2 instead made the global route overflow at the SRAM rows on the full
 design.
 
-After the first global route, slew and capacitance are repaired, diodes are
+After the first global route, slew and capacitance are repaired 10% inside
+their limits (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``, and the same in the ECO),
+for the step from global-route to extracted parasitics, diodes are
 added, then setup and hold are repaired, each repair followed by legalization
 and one incremental route of the moved nets. The repairs read global-route
 parasitics, so that they see the detours round the SRAMs, which block met1 to

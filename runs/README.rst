@@ -133,3 +133,12 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 0
      - 0 router violations; sign-off DRC and LVS clean; 1 antenna net
      - 81,359 synthesized, 108,102 placed, 940,812 um2 of cells
+   * - ``14_closure.rst``
+     - 861c634 RTL, flow ceae691
+     - GDS and whole sign-off run
+     - -0.098 (sign-off, ss)
+     - -0.140 (2 endpoints)
+     - -0.040 ns at ff in shift (2 map_data inputs); func passes (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and LVS clean; 4 antenna nets
+     - 81,359 synthesized, 108,556 placed, 954,846 um2 of cells

@@ -7,58 +7,59 @@ burst map, and are equalized, sliced and LMS-trained by two lanes in step, one b
 power and MER reports. It is a flat block, `kathakali_eqt`, on sky130hd with four clocks, nine
 SRAM macros and eight scan chains.
 
-![routed layout](runs/13_final.png)
+![routed layout](runs/14_final.png)
 
 **Release 1.0 is commit 6b214c2, and it is not signed off.** Its run
 (`runs/13_release_1_0.rst`) took a clean checkout with an empty build folder through
-`make signoff` and `make handoff`. The sign-off command ran every check and gave SIGNOFF FAIL.
-The record check failed only because `runs/signoff.csv` still held the figures of run 11, and
-it has been renewed from this run since. Four sign-off checks stay open, each in
-`signoff/pending` with its figure and cause:
+`make signoff` and `make handoff`, and gave SIGNOFF FAIL with slack, clocks, electrical and
+antenna open. `signoff run --release` was not run, since items are open. The release goes
+ahead from that routed database, as the hand-off sheet allows, with the views of
+`make handoff`.
 
-- slack: setup -0.315 ns at ss on 18 of 23,230 endpoints, on the path from lane 1's write-back
-  state through the classifier's issue gate to the FIFO entries, and hold -0.035 ns at ff in
-  shift on 2 endpoints;
-- clocks: clock-pin slew up to 703 ps at tt on 2,144 of 11,331 pins;
-- electrical: slew over 0.5 ns on 2,953 pins at ss;
-- antenna: one net into an SRAM input.
+**The latest database is run 14 (flow ceae691, RTL 861c634), and it is not signed off
+either.** `runs/14_closure.rst` records it: the same four sign-off checks stay open, each much
+smaller than in release 1.0, and the record check failed only because `runs/signoff.csv` held
+release 1.0's figures (renewed from run 14 since). The figures below are run 14's unless named:
 
-Of the project's own checks, the scan flush, the four-state reset check and the hold-buffer
-share pass, and the clock report and the hold report fail. Every other sign-off check passed,
-DRC, LVS, the rtl check, IR drop and the bench among them. `signoff run --release` was not run,
-since items are open. The release goes ahead from this routed database, as the hand-off sheet
-allows, with the views of `make handoff`. The records and documents that describe it landed in
-the commits after 6b214c2 and change no stage's inputs.
+- slack: setup -0.098 ns at ss on 2 of 23,227 endpoints (release 1.0: -0.315 ns on 18), and
+  hold -0.040 ns at ff in shift on 2 map_data inputs (release 1.0: -0.035 ns on 2);
+- clocks: clock-pin slew up to 539 ps at tt on 495 of 11,331 pins (703 ps on 2,144);
+- electrical: slew over 0.5 ns on 564 pins at ss and 49 at tt, none at ff (2,953, 450 and 96);
+- antenna: 4 nets on met5 into register inputs (1 net into an SRAM input).
+
+Every other sign-off check passed in run 14, DRC, LVS, the rtl check, IR drop and the bench
+among them. Run 14 has no hand-off views of its own; `make handoff` builds them from any
+routed database.
 
 ## Targets and measured results
 
-Figures name their run and commit. `runs/13` is the release run (flow 6b214c2, RTL 861c634);
-`runs/signoff.csv` holds its recorded figures.
+Figures name their run and commit. `runs/14` is run 14 (flow ceae691, RTL 861c634), whose
+figures `runs/signoff.csv` now records; `runs/13` is release 1.0 (flow 6b214c2, RTL 861c634).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | WNS >= 0 | func -0.315 ns (18 of 23,230 endpoints, lane 1 to the FIFO entries); shift +0.294 ns | runs/13, sign-off |
-| hold at ss, tt and ff in func and shift | >= 0 | func: +0.183 ns at ss, +0.035 at tt, +0.042 at ff; shift: -0.035 ns at ff on 2 endpoints (u_ingress row_block[12].entry[40] to fifo_entry[40]) | runs/13, sign-off |
-| throughput | >= 163.8 M bins/s | 163.84 | runs/13, sign-off bench |
-| latency, FIFO read to demapper | <= 12 cycles | 11 | runs/13, sign-off bench |
-| skew in each domain | <= 0.6 ns | at ss: clk_core 0.984, clk_fab 0.577, clk_smp 0.149, clk_ts 0.213 ns; clk_core 0.655 ns at tt and 0.535 at ff | runs/13, scripts/clock_report.tcl |
-| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | latest register at ss: clk_core 3.896, clk_fab 3.624, clk_smp 2.589, clk_ts 2.855 ns | runs/13, scripts/clock_report.tcl |
-| port skew (sign-off) | 0.5 ns with macros | passes at ss, tt and ff in func and shift | runs/13, sign-off clocks |
-| clock-pin slew at tt (sign-off) | 150 ps | 703 ps, 2,144 of 11,331 pins over | runs/13, sign-off clocks |
-| pin slew and capacitance (sign-off) | 0.5 ns; Liberty capacitance | slew over on 2,953 pins at ss, 450 at tt, 96 at ff; capacitance passes | runs/13, sign-off electrical |
-| hold buffers and delay cells | <= 8% of cell area | 0.57% at final (0.30% after the tree, 0.48% after shift repair, 0.57% from global route on) | runs/13, scripts/area_report.tcl |
-| hold by domain pair and SRAM pin | tables in the run record | func: no failing endpoint in any domain pair or SRAM pin group at ss, tt or ff; shift: 2 of 84 clk_smp to clk_core endpoints at ff (-0.035 ns); on the hand-off SPEFs, as sign-off pairs the RC corners | runs/13, scripts/hold_report.tcl |
-| static IR drop | <= 3% per rail | 0.58% VPWR (10.5 mV), 0.50% VGND at 171 mW (estimate: typical-only SRAM power) | runs/13, sign-off ir |
-| global route overflow | 0 | 0 (congestion map `runs/13_congestion.png`) | runs/13, global route stage |
-| routing, DRC, LVS | clean | clean (density not checked by the DRC run) | runs/13, sign-off |
-| antennas | none | 1 net, into u_modem_low's din0[10] on met5 | runs/13, sign-off |
+| setup at ss_100C_1v60 | WNS >= 0 | func -0.098 ns (2 of 23,227 endpoints, the map loader's pending_bursts through the classifier's issue gate to the FIFO entries); shift +0.407 ns | runs/14, sign-off |
+| hold at ss, tt and ff in func and shift | >= 0 | func: +0.237 ns at ss, +0.061 at tt, +0.001 at ff; shift: -0.040 ns at ff on 2 endpoints (map_data[26] and map_data[14] into u_map_loader/start) | runs/14, sign-off |
+| throughput | >= 163.8 M bins/s | 163.84 | runs/14, sign-off bench |
+| latency, FIFO read to demapper | <= 12 cycles | 11 | runs/14, sign-off bench |
+| skew in each domain | <= 0.6 ns | at ss: clk_core 1.201, clk_fab 0.611, clk_smp 0.204, clk_ts 0.213 ns; clk_core 0.779 ns at tt and 0.589 at ff | runs/14, scripts/clock_report.tcl |
+| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | latest register at ss: clk_core 4.262, clk_fab 3.839, clk_smp 2.599, clk_ts 2.855 ns | runs/14, scripts/clock_report.tcl |
+| port skew (sign-off) | 0.5 ns with macros | passes at ss, tt and ff in func and shift | runs/14, sign-off clocks |
+| clock-pin slew at tt (sign-off) | 150 ps | 539 ps, 495 of 11,331 pins over | runs/14, sign-off clocks |
+| pin slew and capacitance (sign-off) | 0.5 ns; Liberty capacitance | slew over on 564 pins at ss, 49 at tt, none at ff; capacitance passes | runs/14, sign-off electrical |
+| hold buffers and delay cells | <= 8% of cell area | 0.81% at final (0.68% after the tree, 0.73% after shift repair, 0.80% from global route, 0.81% after the ECO) | runs/14, scripts/area_report.tcl |
+| hold by domain pair and SRAM pin | tables in the run record | func: every domain pair and SRAM pin group passes at ss and tt; at ff 2 map_data inputs fail (-0.016 ns) on the own report's platform extraction, where sign-off reads +0.001 ns; shift: the same inputs at ff (-0.061 ns; sign-off -0.040 ns). Release 1.0's tables, on the hand-off SPEFs, are in runs/13 | runs/14, scripts/hold_report.tcl |
+| static IR drop | <= 3% per rail | 0.58% VPWR (10.5 mV) at 171.7 mW (estimate: typical-only SRAM power) | runs/14, sign-off ir |
+| global route overflow | 0 | 0 (congestion map `runs/14_congestion.png`) | runs/14, global route stage |
+| routing, DRC, LVS | clean | clean (density not checked by the DRC run) | runs/14, sign-off |
+| antennas | none | 4 nets on met5 into u_estimator register inputs | runs/14, sign-off |
 | outline | 5:1, at most 6,551,781 um2 | 5721.48 x 1145.12 um, frozen | runs/06, sign-off goals |
-| cells as placed | about 38,000 (plan estimate) | 81,359 synthesized; the plan gives each unit's synthesized count | runs/10, runs/13 |
-| synthesized cells | <= 114,000 (1.5 x 76,000) | 81,359 | runs/13, sign-off size |
-| RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/13, sign-off |
-| mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/13, sign-off |
-| hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on 534 func and 32 shift port checks (2.1 ps on a shift hold, compared, not judged), and each resolved SDC gives the constraints' worst slack | runs/13, make handoff_check |
-| CI | about 20 minutes | 10 min 58 s in a fresh clone of 6b214c2 with an empty HOME (`.ci/run`), with a sign-off DRC run beside it | `.ci/run` |
+| cells as placed | about 38,000 (plan estimate) | 81,359 synthesized, 108,556 placed; the plan gives each unit's synthesized count | runs/10, runs/14 |
+| synthesized cells | <= 114,000 (1.5 x 76,000) | 81,359 | runs/14, sign-off size |
+| RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/14, sign-off |
+| mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/14, sign-off |
+| hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS on release 1.0: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on 534 func and 32 shift port checks (2.1 ps on a shift hold, compared, not judged), and each resolved SDC gives the constraints' worst slack; not run on run 14 | runs/13, make handoff_check |
+| CI | about 20 minutes | 10 min 16 s in a fresh clone of ceae691 with an empty HOME (`.ci/run`), with a sign-off DRC run beside it | `.ci/run` |
 
 ## What is closed and what is open
 
@@ -76,50 +77,55 @@ Closed:
 - The flow from synthesis to GDS, one script per stage (`doc/implementation.rst`), with the
   ECO as a scripted stage on the routed database.
 - Global-route overflow: none, with timing-weighted placement, since the one read bus of
-  861c634 (`runs/12`, `runs/13`).
-- Routing, DRC, LVS, the rtl check, equivalence, crossings, the grid, IR drop (0.58% on VPWR,
-  0.50% on VGND at 171 mW, an estimate resting on the SRAMs' typical-only power), port skew and
-  the gate-level bench: passing in the release run.
-- Netlist size and stage run times: 81,359 cells; the release database took about 2 h 10 min
+  861c634 (`runs/12`, `runs/13`, `runs/14`).
+- Routing, DRC, LVS, the rtl check, equivalence, crossings, the grid, IR drop (0.58% on VPWR at
+  171.7 mW, an estimate resting on the SRAMs' typical-only power), port skew, capacitance and
+  the gate-level bench: passing in run 14, as in release 1.0.
+- Netlist size and stage run times: 81,359 cells; release 1.0's database took about 2 h 10 min
   of stage time from an empty build folder to the end of the sign-off run, and the own checks
-  20 min more (`runs/13`, whose wall time was longer, with trials and a stopped ECO between).
+  20 min more (`runs/13`); run 14's stages from detailed placement to the GDS took about
+  77 min, and its sign-off run 43 min (`runs/14`).
 - The measured asks: the hold-buffer share by stage (`scripts/area_report.tcl`) and the hold
   report by domain pair and SRAM pin group (`scripts/hold_report.tcl`), with
-  `scripts/record_tables.tcl` printing both as tables in `runs/13_release_1_0.rst`.
+  `scripts/record_tables.tcl` printing both as tables in `runs/13_release_1_0.rst` and
+  `runs/14_closure.rst`.
 - The hand-off views (`make handoff`) and their readback (`make handoff_check`) on the release
-  database; `doc/integration.rst` for chip integration.
+  database; `doc/integration.rst` for chip integration, with release 1.0's figures.
 
-Open, each also in `signoff/pending` with its figure and cause:
+Open, each also in `signoff/pending` with its figure and cause (run 14's figures):
 
-- Setup: -0.315 ns at ss on 18 endpoints. Lane 1's write-back state reaches the FIFO entry
-  registers through `bank_hold`, the classifier's issue gate and `fifo_pop`, across about
-  4.6 mm of the die and back, and the capture registers hang on a clock tap 0.40 ns earlier than
-  the launch register's. The ECO cannot mend a path that crosses the die twice: the classifier's
-  issue logic or the burst map SRAM must stand nearer the FIFO.
-- Hold in shift: -0.035 ns at ff on two FIFO entry registers fed from the clk_smp row blocks.
-- Clock trees: the latest clk_core register arrives at 3.896 ns and the latest clk_fab
-  register at 3.624 ns at ss (limit 3.5), and clk_core skew is 0.984 ns at ss and 0.655 ns at
-  tt (limit 0.6). The FIFO entry registers, for one, arrive 0.40 ns before the lane 1 register
-  that feeds them at ss. Clock-pin slew reaches 703 ps at tt on 2,144 pins, behind the clock
-  gates of lane 0's output rows among others, where one buffer drives rows of registers spread
-  along the lane. Sign-off's port skew passes.
-- Pin slew: 2,953 pins over 0.5 ns at ss. The worst are antenna diodes on tie-driven constant
-  nets (one buf_2 driving a register across the die and 88 diodes), then the gated clock pins
-  above.
-- Antenna: one net into an SRAM input on met5 after the ECO's diode rounds.
-- Hold in the own hold report: 3 clk_core endpoints at ff, down to -0.044 ns, and 2 clk_smp to
-  clk_core endpoints at ff in shift, read on the platform's extraction rules (see below).
+- Setup: -0.098 ns at ss on 2 endpoints. Run 14 moved the classifier's issue gate from beside
+  the classifier (x = 700 um) to where lane 1's bank-hold input joins (x = 1,784 um), which
+  took the lane 1 to FIFO path from -0.315 ns to passing. The gate's other input, the credit
+  check fed from the map loader's gated registers, now crosses 1.1 mm on wire buffers and is
+  the worst path; the timestamp to classifier path follows at -0.042 ns.
+- Hold in shift: -0.040 ns at ff on two map_data inputs into the map loader. Shift measures
+  the inputs from the mean of all four trees, which the repairs in the functional constraints
+  do not see.
+- Clock trees: the latest clk_core register arrives at 4.262 ns and the latest clk_fab register
+  at 3.839 ns at ss (limit 3.5), and clk_core skew is 1.201 ns at ss and 0.779 ns at tt (limit
+  0.6), on the own report's extraction. Gated registers are no longer driven flat over wide
+  groups, which cut the clock-pin slew misses from 2,144 to 495 pins but put those registers
+  one stage deeper. Clock-pin slew reaches 539 ps at tt, on leaf nets that the tree builder
+  spreads over up to 860 um behind clock gates and sparse taps. Sign-off's port skew passes.
+- Pin slew: 564 pins over 0.5 ns at ss and 49 at tt: antenna diodes on long single-load nets,
+  wire buffers that the ECO put in front of 750 to 900 um of wire, and the clock pins above.
+- Antenna: 4 nets on met5 into register inputs of the estimator after the ECO's diode rounds.
+- Hold in the own hold report: the two map_data inputs at ff, in func (-0.016 ns) and shift
+  (-0.061 ns), read on the platform's extraction rules (see below).
 - The project's own clock and hold reports extract the routed wires with the platform's rules at
   every corner, where sign-off and the ECO read the kit's rules at the max RC corner for ss and
-  the min for ff; the hold tables of the run record were also measured on the hand-off SPEFs,
-  which are extracted as sign-off does.
+  the min for ff; release 1.0's hold tables were also measured on the hand-off SPEFs, which are
+  extracted as sign-off does.
 - The clocked-reset minimum for rst_core_n (6 clk_core cycles) rests on a written worst-case sum
   with 1.8 ns of margin (`doc/design_review.rst`, C1).
 - Clock-pin slew at every clock-tree pin is not an own check: the constraints set no
   `set_max_transition -clock_path`, and sign-off's clocks check judges clock slew.
-- A clock tree trial (branch `cts_fix`: channel taps, smaller flattened gate trees, split long
-  leaves) came out about 0.5 ns later than the release tree on both trunks and was not merged
-  (`runs/13`).
+- Two clock tree trials that split long leaves (branch `cts_fix` in `runs/13`, trials 14b and
+  14c in `runs/14`) came out 0.35 to 0.5 ns later than the tree they replaced and were not
+  taken.
+- Run 14 has no hand-off views or readback of its own, and was not started from an empty build
+  folder: it resumed from release 1.0's global placement, whose inputs it does not change.
 
 ## RTL freeze
 
@@ -147,7 +153,7 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 10 min 58 s in a fresh clone of 6b214c2 with an empty HOME (`.ci/run`) |
+| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 10 min 16 s in a fresh clone of ceae691 with an empty HOME (`.ci/run`) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and the slow-corner timing report |
 | `make gds` | every stage on to the routed, filled database and `final.gds` |
 | `make signoff` | every stage, the whole sign-off run, then `make own_checks` |
