@@ -304,3 +304,13 @@ Sign-off
 
 ``make signoff`` runs ``signoff run signoff/kathakali_eqt.toml`` on the final
 database and GDS, then the project's own checks.
+The own clock and hold reports (``scripts/clock_report.tcl``,
+``scripts/hold_report.tcl``) time each corner in a session of its own, on the
+SPEF of that corner's RC corner (max at ss, nom at tt, min at ff), extracted
+from the final database with the kit's OpenRCX rules and contact resistances
+as sign-off and the ECO extract (``REPORT_RC=corners``, the default).
+``REPORT_RC=platform`` reads one SPEF of the platform's nominal rules at every
+corner, as the reports did until run 14, when their mean clk_core arrival
+differed from sign-off's and their hold at ff read up to 0.045 ns away from
+it; with the kit's rules the mean arrivals equal sign-off's to the picosecond
+(``runs/14``).

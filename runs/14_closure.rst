@@ -251,19 +251,31 @@ What is left, with its cause:
 Own checks of the 14f database
 ------------------------------
 
-Scan flush, the four-state reset check and the hold-buffer share pass. The clock report fails:
-the latest clk_core register arrives at 4.262 ns at ss (release 1.0: 3.896) and clk_fab at
-3.839 ns (3.624), and clk_core skew is 1.201 ns at ss and 0.779 ns at tt (0.984 and 0.655),
-against limits of 3.5 and 0.6 ns. The gated registers that are no longer driven flat hang one
-buffer stage deeper and arrive last; the tap pads line up the latest register under each tap on
-placement parasitics, and the routed clock wires add about 0.6 ns at ss on this report's
-extraction. The hold report fails on 2 map_data inputs at ff in func (-0.016 ns) and 2 in shift
-(-0.061 ns) on the platform's extraction rules, which it reads at every corner; sign-off, on the
-min RC corner, reads +0.001 ns in func and -0.040 ns in shift for the same inputs.
+Scan flush, the four-state reset check and the hold-buffer share pass in ``make signoff``.
+The clock report and the hold report then still read one SPEF, extracted with the platform's
+nominal rules, at every corner. On it the clock report found the latest clk_core register at
+4.262 ns at ss and clk_core skew of 1.201 ns at ss, and the hold report failed 2 map_data
+inputs at ff in func (-0.016 ns) and in shift (-0.061 ns), where sign-off reads +0.001 and
+-0.040 ns.
 
-Tables from ``scripts/record_tables.tcl``; the hold tables read the one SPEF of the platform's
-extraction rules at every corner (release 1.0's tables were read on the hand-off SPEFs, which
-run 14 does not have):
+Both reports now read, at each corner, the SPEF of that corner's RC corner, extracted with the
+kit's OpenRCX rules and contact resistances as sign-off and the ECO extract (max at ss, nom at
+tt, min at ff; ``REPORT_RC``, ``scripts/extract.tcl``), and were run again on the same
+database. A value of ``REPORT_RC`` other than ``corners`` or ``platform`` stops them
+(``report: FAIL REPORT_RC is bogus``). Their mean clk_core arrival is now 3.417, 1.923 and
+1.291 ns at ss, tt and ff, sign-off's figures to the picosecond, and:
+
+- clock report: FAIL. The latest clk_core register arrives at 4.391 ns at ss (release 1.0, on
+  the platform's rules: 3.896) and clk_fab at 3.915 ns, against 3.5; clk_core skew is 1.310 ns
+  at ss and 0.757 ns at tt, clk_fab 0.672 ns at ss, against 0.6. clk_smp and clk_ts pass. The
+  gated registers that are no longer driven flat hang one buffer stage deeper and arrive last;
+  the tap pads line up the latest register under each tap on placement parasitics, and the
+  routed clock wires add about 0.7 ns at ss.
+- hold report: FAIL on 2 endpoints, the map_data inputs into ``u_map_loader/start`` at ff in
+  shift, -0.041 ns, as sign-off finds them; every func pair and SRAM pin group passes at every
+  corner.
+
+Tables from ``scripts/record_tables.tcl`` on the reports of the second run:
 
 .. table:: Hold buffers and delay cells by stage (limit 8% of standard-cell area at the end)
 
@@ -284,30 +296,30 @@ run 14 does not have):
    =================  ==================  ================  ================  ================
    launch             capture             ss                tt                ff
    =================  ==================  ================  ================  ================
-   clk_core           clk_core            0.232 (0/19501)   0.087 (0/19501)   0.011 (0/19501)
-   clk_core           clk_fab             1.253 (0/43)      0.448 (0/43)      0.131 (0/43)
+   clk_core           clk_core            0.237 (0/19501)   0.095 (0/19501)   0.071 (0/19501)
+   clk_core           clk_fab             1.236 (0/43)      0.421 (0/43)      0.102 (0/43)
    clk_core           clk_smp             cut (8 bounded)   cut (8 bounded)   cut (8 bounded)
-   clk_core           outputs (clk_core)  0.757 (0/99)      0.370 (0/99)      0.216 (0/99)
-   clk_fab            clk_core            1.076 (0/200)     0.348 (0/200)     0.085 (0/200)
-   clk_fab            clk_fab             0.468 (0/1048)    0.169 (0/1048)    0.063 (0/1048)
-   clk_fab            outputs (clk_fab)   1.103 (0/35)      0.595 (0/35)      0.392 (0/35)
+   clk_core           outputs (clk_core)  0.771 (0/99)      0.375 (0/99)      0.221 (0/99)
+   clk_fab            clk_core            1.113 (0/200)     0.361 (0/200)     0.094 (0/200)
+   clk_fab            clk_fab             0.445 (0/1048)    0.167 (0/1048)    0.072 (0/1048)
+   clk_fab            outputs (clk_fab)   1.145 (0/35)      0.606 (0/35)      0.386 (0/35)
    clk_smp            clk_core            cut (84 bounded)  cut (84 bounded)  cut (84 bounded)
    clk_smp            clk_fab             cut (1 bounded)   cut (1 bounded)   cut (1 bounded)
-   clk_smp            clk_smp             0.536 (0/2745)    0.199 (0/2745)    0.094 (0/2745)
+   clk_smp            clk_smp             0.545 (0/2745)    0.206 (0/2745)    0.105 (0/2745)
    clk_smp            clk_ts              cut (1 bounded)   cut (1 bounded)   cut (1 bounded)
    clk_ts             clk_core            cut (33 bounded)  cut (33 bounded)  cut (33 bounded)
    clk_ts             clk_fab             cut (1 bounded)   cut (1 bounded)   cut (1 bounded)
-   clk_ts             clk_ts              0.375 (0/212)     0.203 (0/212)     0.130 (0/212)
-   inputs (clk_core)  clk_core            0.234 (0/437)     0.055 (0/437)     -0.016 (2/437)
-   inputs (clk_fab)   clk_fab             0.650 (0/135)     0.270 (0/135)     0.141 (0/135)
-   inputs (clk_smp)   clk_smp             1.202 (0/44)      0.565 (0/44)      0.366 (0/44)
-   inputs (clk_ts)    clk_ts              4.752 (0/2)       2.822 (0/2)       2.040 (0/2)
+   clk_ts             clk_ts              0.376 (0/212)     0.200 (0/212)     0.124 (0/212)
+   inputs (clk_core)  clk_core            0.247 (0/437)     0.061 (0/437)     0.001 (0/437)
+   inputs (clk_fab)   clk_fab             0.642 (0/135)     0.263 (0/135)     0.136 (0/135)
+   inputs (clk_smp)   clk_smp             1.191 (0/44)      0.553 (0/44)      0.349 (0/44)
+   inputs (clk_ts)    clk_ts              4.905 (0/2)       2.799 (0/2)       1.853 (0/2)
    unclocked inputs   clk_core            cut (1 bounded)   cut (1 bounded)   cut (1 bounded)
    unclocked inputs   clk_fab             cut (1 bounded)   cut (1 bounded)   cut (1 bounded)
    unclocked inputs   clk_smp             cut (2 bounded)   cut (2 bounded)   cut (2 bounded)
    unclocked inputs   clk_ts              cut (2 bounded)   cut (2 bounded)   cut (2 bounded)
    unclocked inputs   unclocked pins      cut (5 bounded)   cut (5 bounded)   cut (5 bounded)
-   all endpoints                          0.232 (0/23718)   0.055 (0/23718)   -0.016 (2/23718)
+   all endpoints                          0.237 (0/23718)   0.061 (0/23718)   0.001 (0/23718)
    =================  ==================  ================  ================  ================
 
 .. table:: Hold slack in func at SRAM input pins, worst over the nine macros, ns (estimates: typical-only SRAM timing)
@@ -315,13 +327,13 @@ run 14 does not have):
    ======  =======================================  =======================================  =======================================
    group   ss                                       tt                                       ff
    ======  =======================================  =======================================  =======================================
-   addr0   0.907 u_coef_bank2 (0/78)                0.446 u_coef_bank2 (0/78)                0.271 u_coef_bank2 (0/78)
-   din0    0.626 u_coef_bank3 (0/273)               0.306 u_coef_bank3 (0/273)               0.197 u_coef_bank3 (0/273)
-   csb0    1.151 u_coef_bank2 (0/9)                 0.579 u_coef_bank2 (0/9)                 0.354 u_coef_bank2 (0/9)
-   web0    1.017 u_coef_bank2 (0/7), 2 macros tied  0.521 u_coef_bank2 (0/7), 2 macros tied  0.308 u_coef_bank2 (0/7), 2 macros tied
+   addr0   0.880 u_coef_bank2 (0/78)                0.438 u_coef_bank2 (0/78)                0.265 u_coef_bank2 (0/78)
+   din0    0.617 u_coef_bank3 (0/273)               0.294 u_coef_bank3 (0/273)               0.175 u_coef_bank3 (0/273)
+   csb0    1.140 u_coef_bank2 (0/9)                 0.578 u_coef_bank2 (0/9)                 0.361 u_coef_bank2 (0/9)
+   web0    1.011 u_coef_bank2 (0/7), 2 macros tied  0.519 u_coef_bank2 (0/7), 2 macros tied  0.313 u_coef_bank2 (0/7), 2 macros tied
    wmask0  9 macros tied                            9 macros tied                            9 macros tied
-   addr1   0.988 u_report_ram0 (0/78)               0.479 u_report_ram0 (0/78)               0.295 u_report_ram0 (0/78)
-   csb1    1.256 u_map_ram (0/9)                    0.626 u_map_ram (0/9)                    0.392 u_map_ram (0/9)
+   addr1   0.966 u_report_ram0 (0/78)               0.469 u_report_ram0 (0/78)               0.292 u_report_ram0 (0/78)
+   csb1    1.260 u_map_ram (0/9)                    0.620 u_map_ram (0/9)                    0.387 u_map_ram (0/9)
    ======  =======================================  =======================================  =======================================
 
 .. table:: Hold slack in shift by domain pair, worst ns (failing/timed endpoints)
@@ -329,30 +341,30 @@ run 14 does not have):
    =================  ==================  ==================  ==================  ==================
    launch             capture             ss                  tt                  ff
    =================  ==================  ==================  ==================  ==================
-   clk_core tree      clk_core tree       0.302 (0/19185)     0.087 (0/19185)     0.011 (0/19185)
-   clk_core tree      clk_fab tree        1.553 (0/43)        0.748 (0/43)        0.431 (0/43)
-   clk_core tree      clk_smp tree        1.724 (0/8)         0.863 (0/8)         0.542 (0/8)
-   clk_core tree      outputs (clk_scan)  0.885 (0/105)       0.449 (0/105)       0.275 (0/105)
-   clk_fab tree       clk_core tree       1.376 (0/200)       0.648 (0/200)       0.385 (0/200)
-   clk_fab tree       clk_fab tree        0.468 (0/1048)      0.169 (0/1048)      0.063 (0/1048)
-   clk_fab tree       outputs (clk_scan)  1.260 (0/37)        0.702 (0/37)        0.477 (0/37)
-   clk_smp tree       clk_core tree       0.613 (0/84)        0.213 (0/84)        0.073 (0/84)
-   clk_smp tree       clk_fab tree        21.939 (0/1)        20.987 (0/1)        20.638 (0/1)
-   clk_smp tree       clk_smp tree        0.536 (0/2717)      0.199 (0/2717)      0.094 (0/2717)
-   clk_smp tree       clk_ts tree         22.362 (0/1)        21.290 (0/1)        20.895 (0/1)
-   clk_ts tree        clk_core tree       1.678 (0/33)        0.640 (0/33)        0.325 (0/33)
-   clk_ts tree        clk_fab tree        24.474 (0/1)        22.399 (0/1)        21.606 (0/1)
-   clk_ts tree        clk_ts tree         0.752 (0/142)       0.338 (0/142)       0.189 (0/142)
-   inputs (clk_scan)  clk_core tree       0.130 (0/445)       -0.007 (1/445)      -0.061 (2/445)
-   inputs (clk_scan)  clk_fab tree        0.494 (0/135)       0.164 (0/135)       0.056 (0/135)
-   inputs (clk_scan)  clk_smp tree        1.934 (0/44)        1.000 (0/44)        0.685 (0/44)
-   inputs (clk_scan)  clk_ts tree         5.338 (0/2)         3.209 (0/2)         2.336 (0/2)
+   clk_core tree      clk_core tree       0.237 (0/19185)     0.095 (0/19185)     0.071 (0/19185)
+   clk_core tree      clk_fab tree        1.536 (0/43)        0.721 (0/43)        0.402 (0/43)
+   clk_core tree      clk_smp tree        1.713 (0/8)         0.844 (0/8)         0.518 (0/8)
+   clk_core tree      outputs (clk_scan)  0.897 (0/105)       0.453 (0/105)       0.277 (0/105)
+   clk_fab tree       clk_core tree       1.413 (0/200)       0.661 (0/200)       0.394 (0/200)
+   clk_fab tree       clk_fab tree        0.445 (0/1048)      0.167 (0/1048)      0.072 (0/1048)
+   clk_fab tree       outputs (clk_scan)  1.316 (0/37)        0.711 (0/37)        0.455 (0/37)
+   clk_smp tree       clk_core tree       0.632 (0/84)        0.218 (0/84)        0.074 (0/84)
+   clk_smp tree       clk_fab tree        21.990 (0/1)        21.015 (0/1)        20.662 (0/1)
+   clk_smp tree       clk_smp tree        0.545 (0/2717)      0.206 (0/2717)      0.105 (0/2717)
+   clk_smp tree       clk_ts tree         22.450 (0/1)        21.302 (0/1)        20.854 (0/1)
+   clk_ts tree        clk_core tree       1.651 (0/33)        0.665 (0/33)        0.413 (0/33)
+   clk_ts tree        clk_fab tree        24.470 (0/1)        22.387 (0/1)        21.565 (0/1)
+   clk_ts tree        clk_ts tree         0.755 (0/142)       0.339 (0/142)       0.189 (0/142)
+   inputs (clk_scan)  clk_core tree       0.145 (0/445)       0.002 (0/445)       -0.041 (2/445)
+   inputs (clk_scan)  clk_fab tree        0.472 (0/135)       0.158 (0/135)       0.067 (0/135)
+   inputs (clk_scan)  clk_smp tree        1.913 (0/44)        0.974 (0/44)        0.643 (0/44)
+   inputs (clk_scan)  clk_ts tree         5.518 (0/2)         3.172 (0/2)         2.105 (0/2)
    unclocked inputs   clk_core tree       cut (1430 bounded)  cut (1430 bounded)  cut (1430 bounded)
    unclocked inputs   clk_fab tree        cut (193 bounded)   cut (193 bounded)   cut (193 bounded)
    unclocked inputs   clk_smp tree        cut (30 bounded)    cut (30 bounded)    cut (30 bounded)
    unclocked inputs   clk_ts tree         cut (72 bounded)    cut (72 bounded)    cut (72 bounded)
    unclocked inputs   unclocked pins      cut (66 bounded)    cut (66 bounded)    cut (66 bounded)
-   all endpoints                          0.130 (0/23370)     -0.007 (1/23370)    -0.061 (2/23370)
+   all endpoints                          0.145 (0/23370)     0.002 (0/23370)     -0.041 (2/23370)
    =================  ==================  ==================  ==================  ==================
 
 .. table:: Hold slack in shift at SRAM input pins, worst over the nine macros, ns (estimates: typical-only SRAM timing)
@@ -360,16 +372,17 @@ run 14 does not have):
    ======  =======================================  =======================================  =======================================
    group   ss                                       tt                                       ff
    ======  =======================================  =======================================  =======================================
-   addr0   0.907 u_coef_bank2 (0/78)                0.446 u_coef_bank2 (0/78)                0.271 u_coef_bank2 (0/78)
-   din0    0.626 u_coef_bank3 (0/273)               0.306 u_coef_bank3 (0/273)               0.197 u_coef_bank3 (0/273)
-   csb0    1.151 u_coef_bank2 (0/9)                 0.579 u_coef_bank2 (0/9)                 0.354 u_coef_bank2 (0/9)
-   web0    1.017 u_coef_bank2 (0/7), 2 macros tied  0.521 u_coef_bank2 (0/7), 2 macros tied  0.308 u_coef_bank2 (0/7), 2 macros tied
+   addr0   0.880 u_coef_bank2 (0/78)                0.438 u_coef_bank2 (0/78)                0.265 u_coef_bank2 (0/78)
+   din0    0.617 u_coef_bank3 (0/273)               0.294 u_coef_bank3 (0/273)               0.175 u_coef_bank3 (0/273)
+   csb0    1.140 u_coef_bank2 (0/9)                 0.578 u_coef_bank2 (0/9)                 0.361 u_coef_bank2 (0/9)
+   web0    1.011 u_coef_bank2 (0/7), 2 macros tied  0.519 u_coef_bank2 (0/7), 2 macros tied  0.313 u_coef_bank2 (0/7), 2 macros tied
    wmask0  9 macros tied                            9 macros tied                            9 macros tied
-   addr1   0.988 u_report_ram0 (0/78)               0.479 u_report_ram0 (0/78)               0.295 u_report_ram0 (0/78)
-   csb1    1.256 u_map_ram (0/9)                    0.626 u_map_ram (0/9)                    0.392 u_map_ram (0/9)
+   addr1   0.966 u_report_ram0 (0/78)               0.469 u_report_ram0 (0/78)               0.292 u_report_ram0 (0/78)
+   csb1    1.260 u_map_ram (0/9)                    0.620 u_map_ram (0/9)                    0.387 u_map_ram (0/9)
    ======  =======================================  =======================================  =======================================
 
-Parasitics of the hold tables: ``build/kathakali_eqt/final.spef``.
+Parasitics of the hold tables: ``build/kathakali_eqt/final_max.spef``, ``final_nom.spef`` and
+``final_min.spef``.
 
 Next steps
 ----------

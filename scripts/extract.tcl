@@ -14,7 +14,7 @@ set report_db [report_setting REPORT_DB $build/final.odb]
 set report_parasitics [report_setting REPORT_PARASITICS extracted]
 set report_spef [report_setting REPORT_SPEF $build/[file rootname [file tail $report_db]].spef]
 set report_corners [report_setting REPORT_CORNERS "ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"]
-set report_modes [report_setting REPORT_MODES "func shift"]
+
 set report_ports {clk_core clk_fab clk_smp clk_ts}
 
 # Stop the session with a reason
@@ -22,6 +22,41 @@ proc report_stop {name reason} {
   puts "$name: FAIL $reason"
   exit 1
 }
+
+# RC corners
+# With REPORT_RC at "corners" (the default), each corner reads the SPEF of
+# its own RC corner, max at ss, nom at tt and min at ff, extracted with the
+# kit's OpenRCX rules of that corner and the kit's contact resistances, as
+# sign-off and the ECO extract (ECO_RCX_RULES, ECO_CUT_OHMS). It is named
+# after REPORT_SPEF's default with _max, _nom or _min. With "platform", every
+# corner reads the one SPEF of REPORT_SPEF, extracted with the platform's
+# nominal rules: until run 14 the reports read so, and their hold figures at
+# ff then differed from sign-off's by up to 0.045 ns. A REPORT_SPEF that is
+# set by hand is read at every corner.
+set report_rc [report_setting REPORT_RC corners]
+if {$report_rc ni {corners platform}} {
+  report_stop report "REPORT_RC is $report_rc, not corners or platform"
+}
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+  set report_rc platform
+}
+set rc_of_corner {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set report_spef_base $report_spef
+
+# SPEF that a corner reads
+proc corner_spef {corner} {
+  if {$::report_rc ne "corners"} {
+    return $::report_spef_base
+  }
+  if {![dict exists $::rc_of_corner $corner]} {
+    report_stop report "no RC corner for $corner"
+  }
+  return "[file rootname $::report_spef_base]_[dict get $::rc_of_corner $corner].spef"
+}
+if {[info exists ::env(REPORT_CORNER)] && ![info exists ::env(REPORT_EXTRACT_RC)]} {
+  set report_spef [corner_spef $::env(REPORT_CORNER)]
+}
+set report_modes [report_setting REPORT_MODES "func shift"]
 
 # Read the database with the cells at one corner
 # The SRAMs have a typical view only, which serves every corner.
@@ -199,21 +234,31 @@ proc failure_reason {name log} {
   return $reason
 }
 
-# Extract the database unless its SPEF is newer
+# Extract the database unless its SPEF is newer, for every corner's RC corner
 # The check is by file date, so a SPEF copied in by hand is taken as it is.
 proc ensure_report_spef {name} {
-  set spef $::report_spef
-  if {[file exists $spef] && [file mtime $spef] >= [file mtime $::report_db]} {
-    puts "$name: parasitics from $spef"
-    return
+  set wanted {}
+  foreach corner $::report_corners {
+    set spef [corner_spef $corner]
+    if {[lsearch -exact $wanted $spef] < 0} {
+      lappend wanted $spef [expr {$::report_rc eq "corners" ? [dict get $::rc_of_corner $corner] : ""}]
+    }
   }
-  if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
-    report_stop $name "REPORT_SPEF $spef is missing or older than $::report_db"
-  }
-  puts "$name: extracting $::report_db to $spef"
-  if {[catch {exec env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
-      -threads $::env(THREADS) scripts/extract.tcl |& tee $::build/reports/extract.log >@ stdout}]} {
-    report_stop $name "extraction: [failure_reason extract $::build/reports/extract.log]"
+  foreach {spef rc} $wanted {
+    if {[file exists $spef] && [file mtime $spef] >= [file mtime $::report_db]} {
+      puts "$name: parasitics from $spef"
+      continue
+    }
+    if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+      report_stop $name "REPORT_SPEF $spef is missing or older than $::report_db"
+    }
+    puts "$name: extracting $::report_db to $spef"
+    set log $::build/reports/extract[expr {$rc eq "" ? "" : "_$rc"}].log
+    if {[catch {exec env QT_QPA_PLATFORM=offscreen REPORT_SPEF=$spef REPORT_EXTRACT_RC=$rc \
+        openroad -no_init -no_splash -exit -threads $::env(THREADS) scripts/extract.tcl \
+        |& tee $log >@ stdout}]} {
+      report_stop $name "extraction: [failure_reason extract $log]"
+    }
   }
 }
 
@@ -239,8 +284,11 @@ proc report_header {title} {
   lappend lines "Database: $::report_db"
   if {$::report_parasitics eq "placement"} {
     lappend lines "Parasitics: placement estimate (estimate_parasitics -placement), for development only"
+  } elseif {$::report_rc eq "corners"} {
+    lappend lines "Parasitics: OpenRCX extraction with the kit's rules of each corner's RC corner (max at ss, nom at tt,"
+    lappend lines "  min at ff) and its contact resistances, as sign-off extracts: [file rootname $::report_spef_base]_RC.spef"
   } else {
-    lappend lines "Parasitics: OpenRCX extraction, $::report_spef"
+    lappend lines "Parasitics: OpenRCX extraction, $::report_spef_base"
   }
   lappend lines "Corners: $::report_corners, one session each, cells from sky130_fd_sc_hd__CORNER.lib"
   lappend lines "SRAMs: typical Liberty at every corner, so figures at SRAM pins are estimates"
@@ -285,9 +333,25 @@ if {![info exists report_name]} {
 
   # Extract and write the SPEF
   # The SPEF is written under another name first, so that a failed run never
-  # leaves one that looks newer than the database.
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # leaves one that looks newer than the database. REPORT_EXTRACT_RC names
+  # the kit's RC corner; left empty, the platform's nominal rules serve.
+  set rc [report_setting REPORT_EXTRACT_RC ""]
+  if {$rc eq ""} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  } else {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::env(ECO_CUT_OHMS) {
+      [$tech findLayer $layer] setResistance $ohms
+    }
+    set rules [format $::env(ECO_RCX_RULES) $rc]
+    if {![file exists $rules]} {
+      report_stop extract "no rules file $rules"
+    }
+    define_process_corner -ext_model_index 0 $rc
+    extract_parasitics -ext_model_file $rules
+    puts "extract: $rc RC corner from [file tail $rules]"
+  }
   file mkdir [file dirname $report_spef]
   write_spef $report_spef.part
   if {![file exists $report_spef.part]} {

@@ -281,7 +281,9 @@ proc table_cell {entries key} {
 # Judge every session against the limit
 proc judge_sessions {failed} {
   set lines [report_header "Hold slack by launch and capture tree, and by SRAM input pin group"]
-  if {$::rc_spef eq ""} {
+  if {$::rc_spef eq "" && $::report_rc eq "corners"} {
+    lappend lines "RC corner: each corner's own, as sign-off pairs them (max RC at ss, nom at tt, min RC at ff)"
+  } elseif {$::rc_spef eq ""} {
     lappend lines "RC corner: the one SPEF above, read at every corner (scripts/extract.tcl extracts it with the"
     lappend lines "  platform's rcx_patterns.rules, a nominal RC corner); sign-off extracts max RC at ss and min RC at ff"
   } else {

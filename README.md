@@ -42,13 +42,13 @@ figures `runs/signoff.csv` now records; `runs/13` is release 1.0 (flow 6b214c2, 
 | hold at ss, tt and ff in func and shift | >= 0 | func: +0.237 ns at ss, +0.061 at tt, +0.001 at ff; shift: -0.040 ns at ff on 2 endpoints (map_data[26] and map_data[14] into u_map_loader/start) | runs/14, sign-off |
 | throughput | >= 163.8 M bins/s | 163.84 | runs/14, sign-off bench |
 | latency, FIFO read to demapper | <= 12 cycles | 11 | runs/14, sign-off bench |
-| skew in each domain | <= 0.6 ns | at ss: clk_core 1.201, clk_fab 0.611, clk_smp 0.204, clk_ts 0.213 ns; clk_core 0.779 ns at tt and 0.589 at ff | runs/14, scripts/clock_report.tcl |
-| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | latest register at ss: clk_core 4.262, clk_fab 3.839, clk_smp 2.599, clk_ts 2.855 ns | runs/14, scripts/clock_report.tcl |
+| skew in each domain | <= 0.6 ns | at ss: clk_core 1.310, clk_fab 0.672, clk_smp 0.200, clk_ts 0.212 ns; clk_core 0.757 ns at tt and 0.471 at ff | runs/14, scripts/clock_report.tcl (each corner's RC corner) |
+| insertion delay | <= 3.5 ns core/fab, 3.0 ns smp/ts | latest register at ss: clk_core 4.391, clk_fab 3.915, clk_smp 2.649, clk_ts 2.865 ns; mean clk_core 3.417 ns, as sign-off | runs/14, scripts/clock_report.tcl (each corner's RC corner) |
 | port skew (sign-off) | 0.5 ns with macros | passes at ss, tt and ff in func and shift | runs/14, sign-off clocks |
 | clock-pin slew at tt (sign-off) | 150 ps | 539 ps, 495 of 11,331 pins over | runs/14, sign-off clocks |
 | pin slew and capacitance (sign-off) | 0.5 ns; Liberty capacitance | slew over on 564 pins at ss, 49 at tt, none at ff; capacitance passes | runs/14, sign-off electrical |
 | hold buffers and delay cells | <= 8% of cell area | 0.81% at final (0.68% after the tree, 0.73% after shift repair, 0.80% from global route, 0.81% after the ECO) | runs/14, scripts/area_report.tcl |
-| hold by domain pair and SRAM pin | tables in the run record | func: every domain pair and SRAM pin group passes at ss and tt; at ff 2 map_data inputs fail (-0.016 ns) on the own report's platform extraction, where sign-off reads +0.001 ns; shift: the same inputs at ff (-0.061 ns; sign-off -0.040 ns). Release 1.0's tables, on the hand-off SPEFs, are in runs/13 | runs/14, scripts/hold_report.tcl |
+| hold by domain pair and SRAM pin | tables in the run record | func: every domain pair and SRAM pin group passes at ss, tt and ff (worst +0.001 ns at ff); shift: 2 of 445 inputs into clk_core fail at ff (-0.041 ns), every other pair and SRAM pin group passes | runs/14, scripts/hold_report.tcl (each corner's RC corner) |
 | static IR drop | <= 3% per rail | 0.58% VPWR (10.5 mV) at 171.7 mW (estimate: typical-only SRAM power) | runs/14, sign-off ir |
 | global route overflow | 0 | 0 (congestion map `runs/14_congestion.png`) | runs/14, global route stage |
 | routing, DRC, LVS | clean | clean (density not checked by the DRC run) | runs/14, sign-off |
@@ -102,21 +102,20 @@ Open, each also in `signoff/pending` with its figure and cause (run 14's figures
 - Hold in shift: -0.040 ns at ff on two map_data inputs into the map loader. Shift measures
   the inputs from the mean of all four trees, which the repairs in the functional constraints
   do not see.
-- Clock trees: the latest clk_core register arrives at 4.262 ns and the latest clk_fab register
-  at 3.839 ns at ss (limit 3.5), and clk_core skew is 1.201 ns at ss and 0.779 ns at tt (limit
-  0.6), on the own report's extraction. Gated registers are no longer driven flat over wide
-  groups, which cut the clock-pin slew misses from 2,144 to 495 pins but put those registers
-  one stage deeper. Clock-pin slew reaches 539 ps at tt, on leaf nets that the tree builder
-  spreads over up to 860 um behind clock gates and sparse taps. Sign-off's port skew passes.
+- Clock trees: the latest clk_core register arrives at 4.391 ns and the latest clk_fab register
+  at 3.915 ns at ss (limit 3.5), and clk_core skew is 1.310 ns at ss and 0.757 ns at tt, clk_fab
+  0.672 ns at ss (limit 0.6). Gated registers are no longer driven flat over wide groups, which
+  cut the clock-pin slew misses from 2,144 to 495 pins but put those registers one stage
+  deeper. Clock-pin slew reaches 539 ps at tt, on leaf nets that the tree builder spreads over
+  up to 860 um behind clock gates and sparse taps. Sign-off's port skew passes.
 - Pin slew: 564 pins over 0.5 ns at ss and 49 at tt: antenna diodes on long single-load nets,
   wire buffers that the ECO put in front of 750 to 900 um of wire, and the clock pins above.
 - Antenna: 4 nets on met5 into register inputs of the estimator after the ECO's diode rounds.
-- Hold in the own hold report: the two map_data inputs at ff, in func (-0.016 ns) and shift
-  (-0.061 ns), read on the platform's extraction rules (see below).
-- The project's own clock and hold reports extract the routed wires with the platform's rules at
-  every corner, where sign-off and the ECO read the kit's rules at the max RC corner for ss and
-  the min for ff; release 1.0's hold tables were also measured on the hand-off SPEFs, which are
-  extracted as sign-off does.
+- The own hold report fails on the same two map_data inputs at ff in shift (-0.041 ns), as
+  sign-off does. The own clock and hold reports now read each corner's RC corner, extracted
+  with the kit's rules as sign-off does (`REPORT_RC`); run 14's first own-check run, inside
+  `make signoff`, still read the platform's nominal rules at every corner and is recorded in
+  `runs/14_closure.rst` beside the second.
 - The clocked-reset minimum for rst_core_n (6 clk_core cycles) rests on a written worst-case sum
   with 1.8 ns of margin (`doc/design_review.rst`, C1).
 - Clock-pin slew at every clock-tree pin is not an own check: the constraints set no
