@@ -17,9 +17,10 @@ ahead from that routed database, as the hand-off sheet allows, with the views of
 `make handoff`.
 
 **The latest database is run 14 (flow ceae691, RTL 861c634), and it is not signed off
-either.** `runs/14_closure.rst` records it: the same four sign-off checks stay open, each much
-smaller than in release 1.0, and the record check failed only because `runs/signoff.csv` held
-release 1.0's figures (renewed from run 14 since). The figures below are run 14's unless named:
+either.** `runs/14_closure.rst` records it: the same four sign-off checks stay open, slack,
+clocks and electrical much smaller than in release 1.0 and antenna larger, and the record check
+failed only because `runs/signoff.csv` held release 1.0's figures (renewed from run 14 since).
+The figures below are run 14's unless named:
 
 - slack: setup -0.098 ns at ss on 2 of 23,227 endpoints (release 1.0: -0.315 ns on 18), and
   hold -0.040 ns at ff in shift on 2 map_data inputs (release 1.0: -0.035 ns on 2);
@@ -28,8 +29,10 @@ release 1.0's figures (renewed from run 14 since). The figures below are run 14'
 - antenna: 4 nets on met5 into register inputs (1 net into an SRAM input).
 
 Every other sign-off check passed in run 14, DRC, LVS, the rtl check, IR drop and the bench
-among them. Run 14 has no hand-off views of its own; `make handoff` builds them from any
-routed database.
+among them. Of the project's own checks, the scan flush, the four-state reset check and the
+hold-buffer share pass, and the clock report (insertion and skew) and the hold report (the two
+shift inputs) fail. Run 14 has no hand-off views of its own; `make handoff` builds them from
+any routed database.
 
 ## Targets and measured results
 
@@ -59,7 +62,7 @@ figures `runs/signoff.csv` now records; `runs/13` is release 1.0 (flow 6b214c2, 
 | RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/14, sign-off |
 | mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/14, sign-off |
 | hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS on release 1.0: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on 534 func and 32 shift port checks (2.1 ps on a shift hold, compared, not judged), and each resolved SDC gives the constraints' worst slack; not run on run 14 | runs/13, make handoff_check |
-| CI | about 20 minutes | 10 min 16 s in a fresh clone of ceae691 with an empty HOME (`.ci/run`), with a sign-off DRC run beside it | `.ci/run` |
+| CI | about 20 minutes | 8 min 3 s in a fresh clone of 762b31d with an empty HOME (`.ci/run`), with the own area report beside it; 10 min 16 s at ceae691 beside a sign-off DRC run | `.ci/run` |
 
 ## What is closed and what is open
 
@@ -152,7 +155,7 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 10 min 16 s in a fresh clone of ceae691 with an empty HOME (`.ci/run`) |
+| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 8 min 3 s in a fresh clone of 762b31d with an empty HOME (`.ci/run`) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and the slow-corner timing report |
 | `make gds` | every stage on to the routed, filled database and `final.gds` |
 | `make signoff` | every stage, the whole sign-off run, then `make own_checks` |
