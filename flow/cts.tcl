@@ -593,7 +593,17 @@ foreach clock {clk_core clk_fab clk_smp clk_ts} {
       if {[llength $driver] != 1} {
         continue
       }
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      # The buffer stands amid its registers, so that their leaf stays short:
+      # standing by the leaf's driver, these buffers drove their registers
+      # over 250 um more wire and gave 291 of the 513 clock pins over 150 ps
+      # at tt (runs/14).
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+        set x [expr {$x + $px / double([llength $pins])}]
+        set y [expr {$y + $py / double([llength $pins])}]
+      }
       set buffer ${clock}_skew_${round}_$early
       insert_buffer -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) \
         -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name $buffer
@@ -740,5 +750,26 @@ set report_stage cts
 set report_hold 1
 set report_heading "Setup and hold at ss_100C_1v60 and ff_n40C_1v95, clock tree, placement parasitics"
 source flow/timing_report.tcl
+
+# Keep net and instance names apart
+# The designed trunks name a buffer and the net that it drives alike
+# (clk_fab_tap_e14). The SPEF reader takes such a net's inner nodes
+# (clk_fab_tap_e14:34) for pins of the instance and drops them, so the ECO's
+# timing read the tap and trunk nets of run 14 without part of their wires
+# (over 1,000 warnings STA-1652). Such a net takes a suffix here, as the final
+# stage gives one to any that is left.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "cts: $renamed nets renamed apart from instances of the same name"
 
 save_stage cts
