@@ -171,6 +171,16 @@ Skew
    registers, one per round for up to five rounds. SRAM clock pins are left
    out of this step, so that their arrival does not set the target. The
    latest leaf is not moved, so this does not lengthen the insertion delay.
+   The buffer stands at the middle of its registers: beside the leaf's driver,
+   as until run 14, it drove them over up to 300 um more wire, and its nets
+   held 291 of the 513 clock pins over 150 ps at tt in run 14's sign-off.
+
+Net names
+   The trunk, tap and gate cells drive nets of their own names. At the end of
+   the stage each such net takes a ``_net`` suffix: the SPEF reader took the
+   inner nodes of a net named like an instance for pins of that instance and
+   dropped them, so the ECO of run 14 timed those clock nets without part of
+   their wires (over 1,000 warnings STA-1652).
 
 Useful skew
    Every failing setup path of the release run started at lane 1's
@@ -274,11 +284,36 @@ than sign-off found: the ECO read -0.275 ns where sign-off read -0.959 ns
 buffers (buf_1, buf_2, clkbuf_1, clkbuf_2) are barred, since the nets that a
 repair makes have no parasitics until they are routed: in run 13 such wire
 buffers carried every capacitance miss of the sign-off run. Where there are any, it repairs slew and capacitance, then setup and
-hold, legalizes, removes the wires of
-every net of a new, moved or resized cell, and routes those nets again, in
-one round (``ECO_ROUNDS``): in the first release attempt a second round's
-reroute of 748 nets left 49 routing violations after 64 iterations, where the
-first round had ended clean. The incremental global route of a round, and the
+hold, legalizes, removes the wires of every net of a new, moved or resized
+cell, and routes those nets again. A round also:
+
+- counts slew and capacitance violations and the endpoints that miss hold in
+  scan shift with the rest, so that a round runs while any is left;
+- lists those shift endpoints in an OpenROAD session of its own with the
+  shift constraints on the saved database and its extraction
+  (``flow/shift_check.tcl``), since shift measures the data ports from the
+  mean of all four trees, and puts a dlygate4sd1_1 in front of each whose
+  functional setup slack keeps 1.0 ns (``ECO_SHIFT_*``);
+- gives each delay cell on a failing setup path the shortest of
+  dlygate4sd1_1, sd2_1 and sd3_1 whose output keeps the hold margin, with the
+  crossings' hold cuts lifted as shift times them (``ECO_DELAY_CELLS``): hold
+  repair puts its cell in front of the endpoint, where it serves every path
+  into the pin, and run 14's worst path ended in a 1.19 ns dlygate4sd3_1 put
+  there for the hold of the FIFO rows;
+- after its diode rounds, puts a buf_8 beside each pin that still breaks an
+  antenna rule (``ECO_ANTENNA_BUFFER``): on met5 the kit lets a gate with
+  diodes see at most about 11,600 times its area of side wall however many
+  diodes hang on the net, and four such nets of run 14 carried up to 55;
+- then gives the driver of each net over the slew limit the smallest larger
+  cell of its family that the slew's excess calls for, or the largest, and
+  routes those nets again; diodes hung after the round's repair had put such
+  nets over the limit.
+
+There are two rounds (``ECO_ROUNDS``): the second reads the wires that the
+first one's repair made without seeing them, and the first one's result in
+shift. In the first release attempt a second round's reroute of 748 nets left
+49 routing violations after 64 iterations; in run 15 the second round routed
+540 nets clean. The incremental global route of a round, and the
 diode round's reroute, carry on past the congestion that stopped them with
 GRT-0232 in ``runs/12``. On the full design in ``runs/08``, one round with 574 setup endpoints
 below 0 touched 7,066 nets, and their detailed route had 15,632 violations

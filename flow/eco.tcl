@@ -36,51 +36,57 @@ proc extract_routed {stage} {
 }
 extract_routed route
 
-# Count the endpoints to mend
+# List the endpoints that miss hold in scan shift
+# A session of its own reads the shift constraints on the saved database and
+# its extracted wires (flow/shift_check.tcl).
+proc shift_hold_endpoints {stage} {
+  set out $::build/reports/${stage}_shift_hold.txt
+  exec env CHECK_DB=$::build/$stage.odb CHECK_SPEF_MAX=$::build/${stage}_max.spef \
+    CHECK_SPEF_MIN=$::build/${stage}_min.spef CHECK_OUT=$out \
+    openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) flow/shift_check.tcl \
+    > $::build/logs/shift_check_$stage.log 2>@1
+  set file [open $out]
+  set endpoints [string trim [read $file]]
+  close $file
+  set ::shift_endpoints {}
+  foreach line [split $endpoints \n] {
+    if {$line ne ""} {
+      dict set ::shift_endpoints {*}$line
+    }
+  }
+  puts "eco: [dict size $::shift_endpoints] endpoints below $::env(ECO_SHIFT_HOLD_MARGIN) ns of hold in shift, $stage.odb"
+}
+shift_hold_endpoints route
+
+# Count the endpoints and pins to mend
+# Slew and capacitance count too: the repair of a round drives the nets that
+# it makes without seeing their wires, and in run 14 its wire buffers stood
+# in front of 750 to 900 um of new wire with slews over 0.5 ns at ss. The next
+# round reads those wires extracted.
 proc failing_endpoints {} {
   set setup [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set hold [llength [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
     -group_path_count 100000 -endpoint_path_count 1]]
-  puts "eco: $setup setup endpoints below 0, $hold hold endpoints below $::env(ECO_HOLD_MARGIN) ns"
-  return [expr {$setup + $hold}]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set shift [dict size $::shift_endpoints]
+  puts "eco: $setup setup endpoints below 0, $hold hold endpoints below $::env(ECO_HOLD_MARGIN) ns,\
+    $slew slew and $cap capacitance violations, $shift shift hold endpoints"
+  return [expr {$setup + $hold + $slew + $cap + $shift}]
 }
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {[failing_endpoints] == 0} {
-    break
-  }
-  puts "eco: round $round"
-
-  # Note where every cell stands and which master it has
-  set before {}
+# Note where every cell stands and which master it has
+proc cell_places {} {
+  set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
+  return $places
+}
 
-  # Repair on the extracted parasitics
-  # No buffer removal while the incremental route is open (GRT-0013, runs/11).
-  # Slew and capacitance first: a detour at global route left a clock-gate
-  # enable net of 0.52 pF with a 5 ns slew that placement parasitics hid
-  # (runs/07).
-  # The nets that a repair makes have no parasitics until they are routed, so
-  # the resizer sees no wire on them. In run 13 it drove such nets with
-  # clkbuf_1 and buf_2 wire buffers, and all 22 capacitance misses of the
-  # sign-off run (up to 244 fF against 181) and its worst setup path (2.07 ns
-  # in one clkbuf_1) were on them. The weak buffers are barred while slew,
-  # capacitance and setup are repaired; hold repair keeps its delay cells.
-  global_route -start_incremental
-  set weak [get_lib_cells -quiet [lmap cell $::env(ECO_WEAK_BUFFERS) {string cat */ $cell}]]
-  set_dont_use $weak
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -verbose
-  unset_dont_use $weak
-  set_cell_rules
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
-  detailed_placement
-
-  # Take the wires off every net of a new, moved or resized cell
-  # The detailed router then routes those nets again from their new guides.
+# Take the wires off every net of a cell that is new, moved or resized since
+# the places noted, and give the count of those nets
+proc unroute_changed {before} {
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -101,7 +107,297 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets to route again"
+  return [dict size $touched]
+}
+
+# Break the nets that diodes do not mend with a buffer beside the gate
+# On met5 the kit lets a gate with diodes see at most about 11,600 times its
+# area of side wall, however many diodes hang on the net: after the ECO of
+# run 14, four nets of about 1 mm into estimator register inputs carried up to
+# 55 diodes and still broke the rule (ratio 13,931). A buffer with a larger
+# input (buf_8: 0.74 um2 of gate against 0.16 of a register's D) beside each
+# failing pin takes the long wire onto its own input, whose ratio falls below
+# the limit, and drives the pin over a short one. A pin whose functional
+# setup lacks ECO_ANTENNA_SETUP_ROOM is left and named.
+proc failing_antenna_pins {} {
+  set report $::build/reports/eco_antennas_left.txt
+  check_antennas -report_file $report
+  set file [open $report]
+  set pins {}
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [string match *VIOLATED* $line] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc break_antenna_nets {} {
+  set pins [failing_antenna_pins]
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  set before [cell_places]
+  global_route -start_incremental
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "eco: antenna at $name left: not a cell pin"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $::env(ECO_ANTENNA_SETUP_ROOM)} {
+      puts "eco: antenna at $name left: functional setup slack $setup ns"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set cell eco_antenna_$count
+    insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -load_pins $pin \
+      -location [list [microns $x] [microns $y]] -buffer_name $cell -net_name ${cell}_net
+    puts "eco: $cell before $name"
+    incr count
+  }
+  set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
+  detailed_placement
+  puts "eco: [unroute_changed $before] nets to route again after $count antenna buffers"
+  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::build/reports/eco_congestion_antenna_buffers.rpt
+  detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc $::build/reports/eco_drc.rpt
+  return $count
+}
+
+# Give the delay cells on failing setup paths a shorter delay where hold allows
+# Hold repair puts its delay cell in front of the endpoint, where it serves
+# every path into the pin. The worst setup path of run 14 (-0.098 ns at ss)
+# ended in a dlygate4sd3_1 of 1.19 ns in front of a FIFO entry, put there for
+# the hold of the clk_smp rows into that entry, which shift times; that hold
+# kept 0.37 ns at ff. Each delay cell on a path below 0 takes, in turn, the
+# shorter cells of ECO_DELAY_CELLS, and keeps the shortest whose output pin
+# keeps ECO_HOLD_MARGIN of hold, with the crossings' hold cuts lifted as here.
+proc shrink_delay_cells {} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_cells -of_objects $pin]
+      if {[lsearch -exact $::env(ECO_DELAY_CELLS) [get_property $inst ref_name]] > 0} {
+        dict set cells [get_full_name $inst] 1
+      }
+    }
+  }
+  set shrunk 0
+  foreach name [dict keys $cells] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set kept $master
+    foreach shorter [lrange $::env(ECO_DELAY_CELLS) 0 [expr {[lsearch -exact $::env(ECO_DELAY_CELLS) $master] - 1}]] {
+      $inst swapMaster [[ord::get_db] findMaster $shorter]
+      set hold [get_property $output slack_min]
+      if {[string is double -strict $hold] && $hold >= $::env(ECO_HOLD_MARGIN)} {
+        set kept $shorter
+        break
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+    if {$kept ne $master} {
+      puts "eco: $name from $master to $kept"
+      incr shrunk
+    }
+  }
+  puts "eco: $shrunk of [dict size $cells] delay cells on failing setup paths shortened"
+}
+
+# Pins over the slew limit, from the timer's own report of violators: pin {limit slew}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      if {![dict exists $pins $pin] || $slew > [lindex [dict get $pins $pin] 1]} {
+        dict set pins $pin [list $limit $slew]
+      }
+    }
+  }
+  return $pins
+}
+
+# Give the drivers of nets over the slew limit a larger cell of their family
+# The diode rounds come after a round's repair and hang diodes on long nets
+# that the repair had just mended. In a trial on run 14's routed database the
+# second round left 454 slew misses at ss on the ECO's own extraction, most of
+# them diodes on single-load nets of 0.5 to 1 mm and the wire buffers that
+# drive them, and two clock gate outputs (1.15 ns). Each such net's driver
+# takes the smallest cell of its family whose size exceeds its own by the
+# ratio of the worst slew to the limit less the slew margin, or the largest
+# one (buf_6 to buf_12, sdlclkp_2 to sdlclkp_4); the diodes stay, since a
+# larger driver also adds diffusion that guards the net. Macros, clock
+# buffers of the largest size and delay cells are left.
+proc larger_drivers {} {
+  set drivers {}
+  dict for {name entry} [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lassign $entry limit slew
+      set ratio [expr {$slew / ($limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0))}]
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $cell] || $ratio > [dict get $drivers $cell]} {
+        dict set drivers $cell $ratio
+      }
+    }
+  }
+  set plan {}
+  dict for {name ratio} $drivers {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    # The smallest cell of at least the slew's excess times the size, else the largest
+    set larger ""
+    set need [expr {$size * $ratio}]
+    foreach candidate [lmap m [get_lib_cells */${family}*] {get_name $m}] {
+      set other [string range $candidate [string length $family] end]
+      if {[string first $family $candidate] != 0 || ![string is integer -strict $other] || $other <= $size
+          || [dont_use_cell $candidate]} {
+        continue
+      }
+      if {$larger eq "" || ($larger_size < $need && $other > $larger_size)
+          || ($other >= $need && $other < $larger_size)} {
+        set larger $candidate
+        set larger_size $other
+      }
+    }
+    if {$larger ne ""} {
+      lappend plan $inst $larger
+    }
+  }
+  puts "eco: [expr {[llength $plan] / 2}] of [dict size $drivers] drivers of nets over the slew limit have a larger cell"
+  return $plan
+}
+
+proc strengthen_slow_drivers {} {
+  set plan [larger_drivers]
+  if {[llength $plan] == 0} {
+    return 0
+  }
+  set before [cell_places]
+  global_route -start_incremental
+  foreach {inst larger} $plan {
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+  }
+  set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
+  detailed_placement
+  puts "eco: [unroute_changed $before] nets to route again after the larger drivers"
+  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+    -congestion_report_file $::build/reports/eco_congestion_drivers.rpt
+  detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc $::build/reports/eco_drc.rpt
+  return [expr {[llength $plan] / 2}]
+}
+
+# A master that the flow keeps out (DONT_USE)
+proc dont_use_cell {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# One round of antenna diodes and their route; 0 where the repair stopped
+# Guides that the diode repair's reroute marked congested are routed again
+# globally with congestion allowed, which clears the mark, before the
+# detailed route takes them.
+proc diode_round {pass} {
+  set failed [catch {repair_antennas $::env(GRT_DIODE) -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)} message]
+  if {[catch {detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+                -output_drc $::build/reports/eco_drc.rpt} route_message]} {
+    puts "eco: detailed route refused the guides in antenna round $pass: $route_message"
+    global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+      -congestion_report_file $::build/reports/eco_congestion_antenna.rpt
+    detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+      -output_drc $::build/reports/eco_drc.rpt
+  }
+  if {$failed} {
+    puts "eco: antenna repair stopped in round $pass: $message"
+    return 0
+  }
+  return 1
+}
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {[failing_endpoints] == 0} {
+    break
+  }
+  puts "eco: round $round"
+
+  set before [cell_places]
+
+  # Repair on the extracted parasitics
+  # No buffer removal while the incremental route is open (GRT-0013, runs/11).
+  # Slew and capacitance first: a detour at global route left a clock-gate
+  # enable net of 0.52 pF with a 5 ns slew that placement parasitics hid
+  # (runs/07).
+  # The nets that a repair makes have no parasitics until they are routed, so
+  # the resizer sees no wire on them. In run 13 it drove such nets with
+  # clkbuf_1 and buf_2 wire buffers, and all 22 capacitance misses of the
+  # sign-off run (up to 244 fF against 181) and its worst setup path (2.07 ns
+  # in one clkbuf_1) were on them. The weak buffers are barred while slew,
+  # capacitance and setup are repaired; hold repair keeps its delay cells.
+  global_route -start_incremental
+  set weak [get_lib_cells -quiet [lmap cell $::env(ECO_WEAK_BUFFERS) {string cat */ $cell}]]
+  set_dont_use $weak
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  shrink_delay_cells
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -verbose
+  unset_dont_use $weak
+  set_cell_rules
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Delay the endpoints that miss hold in shift, where functional setup allows
+  # One delay cell goes in front of each such pin, whose worst functional
+  # setup slack must keep ECO_SHIFT_SETUP_ROOM; a pin without that room is
+  # left and named, and the next round, or sign-off, shows it.
+  set delayed 0
+  dict for {name slack} $::shift_endpoints {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "eco: shift hold at $name ([format %.3f $slack] ns) left: not a cell pin"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $::env(ECO_SHIFT_SETUP_ROOM)} {
+      puts "eco: shift hold at $name ([format %.3f $slack] ns) left: functional setup slack $setup ns"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set cell eco_shift_hold_${round}_$delayed
+    insert_buffer -buffer_cell $::env(ECO_SHIFT_HOLD_CELL) -load_pins $pin \
+      -location [list [microns $x] [microns $y]] -buffer_name $cell -net_name ${cell}_net
+    puts [format "eco: %s before %s, shift hold %.3f ns, functional setup %.3f ns" $cell $name $slack $setup]
+    incr delayed
+  }
+  set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
+  detailed_placement
+
+  # Take the wires off every net of a new, moved or resized cell
+  # The detailed router then routes those nets again from their new guides.
+  puts "eco: [unroute_changed $before] nets to route again"
 
   # Route them globally, and carry on past overflow
   # The first round of run 12 stopped here with GRT-0232 (routing congestion
@@ -125,28 +421,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # is left.
   grt::set_allow_congestion 1
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
-    if {[check_antennas] == 0} {
-      break
-    }
-    set failed [catch {repair_antennas $::env(GRT_DIODE) -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)} message]
-    # Guides that the diode repair's reroute marked congested are routed
-    # again globally with congestion allowed, which clears the mark, before
-    # the detailed route takes them.
-    if {[catch {detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-                  -output_drc $build/reports/eco_drc.rpt} route_message]} {
-      puts "eco: detailed route refused the guides in antenna round $pass: $route_message"
-      global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
-        -congestion_report_file $build/reports/eco_congestion_antenna.rpt
-      detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-        -output_drc $build/reports/eco_drc.rpt
-    }
-    if {$failed} {
-      puts "eco: antenna repair stopped in round $pass: $message"
+    if {[check_antennas] == 0 || ![diode_round $pass]} {
       break
     }
   }
+  if {[break_antenna_nets] > 0 && [check_antennas] > 0} {
+    # The new buffers' nets get their diodes in one more round
+    diode_round [incr pass]
+  }
+  if {[strengthen_slow_drivers] > 0 && [check_antennas] > 0} {
+    diode_round [incr pass]
+  }
   save_stage eco
   extract_routed eco
+  shift_hold_endpoints eco
 }
 failing_endpoints
 

@@ -267,16 +267,30 @@ ROUTE_ITERATIONS ?= 64
 ROUTE_ANTENNA_ROUNDS ?= 3
 
 # ECO on the routed database
-# One round: in the release run a second round's reroute of 748 nets left 49
-# routing violations after 64 iterations, and its diode round 83, where the
-# first round had ended clean.
-ECO_ROUNDS ?= 1
+# Two rounds: the second reads the wires that the first one's repair could not
+# see (run 14 left 564 slew misses at ss on them and on diode-laden nets) and
+# the shift-mode hold of the first one's result. In the release run of run 13
+# a second round rerouted 748 nets and left 49 routing violations after 64
+# iterations; a round now stops early where nothing is left to mend.
+ECO_ROUNDS ?= 2
 ECO_HOLD_MARGIN ?= 0.02
 # Slew and capacitance margins of the ECO's repair, in percent of the limits
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 # Diode rounds after the ECO's reroute
 ECO_ANTENNA_ROUNDS ?= 3
+# A pin that still breaks an antenna rule after the diode rounds gets this
+# buffer beside it, where its functional setup slack keeps this room (ns).
+ECO_ANTENNA_BUFFER ?= sky130_fd_sc_hd__buf_8
+ECO_ANTENNA_SETUP_ROOM ?= 0.3
+# An endpoint below this hold slack in scan shift (ns) gets this delay cell in
+# front of it, where its functional setup slack keeps the room (ns).
+ECO_SHIFT_HOLD_MARGIN ?= 0.02
+ECO_SHIFT_HOLD_CELL ?= sky130_fd_sc_hd__dlygate4sd1_1
+ECO_SHIFT_SETUP_ROOM ?= 1.0
+# Delay cells from the shortest to the longest: one on a failing setup path
+# takes the shortest before it whose output keeps ECO_HOLD_MARGIN of hold.
+ECO_DELAY_CELLS ?= sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
 # Extraction of the routed wires: the kit's OpenRCX rules of each RC corner
 # and its contact resistances in ohms, as sign-off reads them.
 ECO_RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
