@@ -110,6 +110,17 @@ proc unroute_changed {before} {
   return [dict size $touched]
 }
 
+# Legalize, take the wires off the nets of changed cells and route them again
+# Runs inside an incremental global route that the caller opened.
+proc reroute_changed {before what} {
+  set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
+  detailed_placement
+  puts "eco: [unroute_changed $before] nets to route again after $what"
+  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+  detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc $::build/reports/eco_drc.rpt
+}
+
 # Break the nets that diodes do not mend with a buffer beside the gate
 # On met5 the kit lets a gate with diodes see at most about 11,600 times its
 # area of side wall, however many diodes hang on the net: after the ECO of
@@ -163,13 +174,7 @@ proc break_antenna_nets {} {
     puts "eco: $cell before $name"
     incr count
   }
-  set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
-  detailed_placement
-  puts "eco: [unroute_changed $before] nets to route again after $count antenna buffers"
-  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
-    -congestion_report_file $::build/reports/eco_congestion_antenna_buffers.rpt
-  detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc $::build/reports/eco_drc.rpt
+  reroute_changed $before "$count antenna buffers"
   return $count
 }
 
@@ -241,8 +246,11 @@ proc slew_violators {} {
 # ratio of the worst slew to the limit less the slew margin, or the largest
 # one (buf_6 to buf_12, sdlclkp_2 to sdlclkp_4); the diodes stay, since a
 # larger driver also adds diffusion that guards the net. Macros, clock
-# buffers of the largest size and delay cells are left.
-proc larger_drivers {} {
+# buffers of the largest size and delay cells are left. Clock gates
+# ("gates") are made larger in the round's repair instead, before its hold
+# repair: made larger after it, two of lane 0's output row gates moved their
+# registers' clock and left a scan path 0.014 ns short of hold at ff in run 15.
+proc larger_drivers {kind} {
   set drivers {}
   dict for {name entry} [slew_violators] {
     set pin [get_pins -quiet $name]
@@ -263,7 +271,8 @@ proc larger_drivers {} {
   dict for {name ratio} $drivers {
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+    if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)([0-9]+)$} $master -> family size]
+        || [string match *sdlclkp* $master] != ($kind eq "gates")} {
       continue
     }
     # The smallest cell of at least the slew's excess times the size, else the largest
@@ -285,12 +294,12 @@ proc larger_drivers {} {
       lappend plan $inst $larger
     }
   }
-  puts "eco: [expr {[llength $plan] / 2}] of [dict size $drivers] drivers of nets over the slew limit have a larger cell"
+  puts "eco: [expr {[llength $plan] / 2}] of [dict size $drivers] drivers of nets over the slew limit have a larger cell ($kind)"
   return $plan
 }
 
 proc strengthen_slow_drivers {} {
-  set plan [larger_drivers]
+  set plan [larger_drivers cells]
   if {[llength $plan] == 0} {
     return 0
   }
@@ -299,13 +308,7 @@ proc strengthen_slow_drivers {} {
   foreach {inst larger} $plan {
     $inst swapMaster [[ord::get_db] findMaster $larger]
   }
-  set_placement_padding -masters $::env(SYNTH_TIE) -left $::env(PLACE_TIE_PADDING) -right $::env(PLACE_TIE_PADDING)
-  detailed_placement
-  puts "eco: [unroute_changed $before] nets to route again after the larger drivers"
-  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
-    -congestion_report_file $::build/reports/eco_congestion_drivers.rpt
-  detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc $::build/reports/eco_drc.rpt
+  reroute_changed $before "the larger drivers"
   return [expr {[llength $plan] / 2}]
 }
 
@@ -363,6 +366,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set weak [get_lib_cells -quiet [lmap cell $::env(ECO_WEAK_BUFFERS) {string cat */ $cell}]]
   set_dont_use $weak
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  foreach {inst larger} [larger_drivers gates] {
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+  }
   shrink_delay_cells
   repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -verbose
   unset_dont_use $weak
@@ -429,8 +435,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # The new buffers' nets get their diodes in one more round
     diode_round [incr pass]
   }
-  if {[strengthen_slow_drivers] > 0 && [check_antennas] > 0} {
-    diode_round [incr pass]
+  strengthen_slow_drivers
+  # Each reroute can break the rule on a net that it touched: run 15's last
+  # diode round left one met1 net at a ratio of 3,746 unchecked.
+  for {set extra 0} {$extra < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr extra} {
+    if {![diode_round [incr pass]]} {
+      break
+    }
   }
   save_stage eco
   extract_routed eco
