@@ -142,3 +142,12 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 0
      - 0 router violations; sign-off DRC and LVS clean; 4 antenna nets
      - 81,359 synthesized, 108,556 placed, 954,846 um2 of cells
+   * - ``15_closure.rst``
+     - 861c634 RTL, flow f26cbdf
+     - GDS and whole sign-off run
+     - -0.014 (sign-off, ss)
+     - -0.020 (2 endpoints)
+     - -0.014 ns at ff in func and shift (1 scan input of lane 0's output rows) (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and LVS clean; 1 antenna net
+     - 81,359 synthesized, 955,395 um2 of cells
