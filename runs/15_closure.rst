@@ -239,9 +239,8 @@ What is left, with its cause:
   drive a band across that height.
 
 The fix for the first two causes is in 153259b (clock gates made larger in the round's
-repair, before its hold repair; diode rounds after the last reroute until none is left). A
-run of it from run 15's routed database (``build/k15b``) started at the end of this session
-and has not been signed off.
+repair, before its hold repair; diode rounds after the last reroute until none is left); its
+run from run 15's routed database is run 16 (``runs/16_eco_order.rst``).
 
 Own checks of run 15
 --------------------
@@ -390,7 +389,6 @@ The record tables (``scripts/record_tables.tcl`` on this database):
 Next steps
 ----------
 
-- Sign off the run of 153259b from run 15's routed database.
 - Bound the wire length in the ECO's repair (a buffer part way along nets of 0.5 mm and more)
   before its diode rounds, so that long single-load nets need neither diodes nor the largest
   driver.

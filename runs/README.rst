@@ -151,3 +151,12 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 0
      - 0 router violations; sign-off DRC and LVS clean; 1 antenna net
      - 81,359 synthesized, 955,395 um2 of cells
+   * - ``16_eco_order.rst``
+     - 861c634 RTL, flow 153259b (ECO from run 15's route)
+     - GDS and whole sign-off run
+     - -0.003 (sign-off, ss)
+     - -0.003 (1 endpoint)
+     - passes, +0.049 ns at ff (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC and LVS clean; no antenna net
+     - 81,359 synthesized, 955,480 um2 of cells
