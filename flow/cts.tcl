@@ -282,6 +282,18 @@ proc fold_root {net limit} {
     return 0
   }
   set output [[$root findITerm X] getNet]
+  # A root that stands far from the cell in front of it and drives many loads
+  # repeats the long wire to its tree and stays: clk_core_tap_w3_1 took the
+  # 16 first-level buffers of its root 300 to 560 um away in the north and
+  # drove them with 0.54 ns of slew at ss (run 18).
+  set driver [$net getFirstDriverInst]
+  if {$driver ne "NULL" && [llength [$output getITerms]] - 1 > $::env(CTS_FOLD_FAR_LOADS)} {
+    lassign [$driver getLocation] dx dy
+    lassign [$root getLocation] rx ry
+    if {abs($rx - $dx) + abs($ry - $dy) > [units $::env(CTS_FOLD_REACH)]} {
+      return 0
+    }
+  }
   set moved {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
@@ -336,6 +348,149 @@ foreach tap $register_taps {
   }
 }
 puts "cts: $strengthened inverting taps strengthened"
+
+# Give far groups of a leaf their own buffer
+# The tree builder's last level can hang registers that lie on both sides of
+# a macro row on one leaf: in run 18, leaves of clk_fab_tap_w14 and
+# clk_core_tap_w6_0 reached from the band between the macro rows down to the
+# edge channel, over 450 to 530 um, and gave the worst clock-pin slews of
+# that run (0.26 to 0.32 ns at tt against 150 ps), the SRAM dout capture
+# registers among them. The registers of each leaf are split into groups of
+# at most CTS_LEAF_SPAN um (half-perimeter), cutting at the widest gap along
+# the longer side. A group that fits within that span together with its
+# driver stays; every other group gets a buffer at its centre, so the long
+# wire ends at one buffer input instead of at a row of clock pins. The
+# new buffer is a clone of the leaf's own buffer where it can be. Every tap
+# is lined up to the latest tree, so a split must not slow that one: at a
+# span of 150 um, 184 groups were split, 92 of them in the gated rows of the
+# report unit and of lane 0, and the report unit's rows, the latest tree,
+# arrived 0.21 ns later at ss. At 250 um, 29 groups are split, the latest
+# registers do not move, and the clock pins over 150 ps at tt go from 121 to
+# 3 (trials on run 19's placement, placement parasitics).
+proc leaf_groups {sinks limit} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [leaf_groups [lrange $sinks 0 [expr {$cut - 1}]] $limit] \
+    [leaf_groups [lrange $sinks $cut end] $limit]]
+}
+
+proc split_leaf {net limit} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__clk(buf|inv)_[0-9]+$} $master] || [string match *sdlclkp* $master]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    return 0
+  }
+  lassign [$driver getLocation] dx dy
+  set added 0
+  foreach group [leaf_groups $sinks $limit] {
+    set xs [list $dx]
+    set ys [list $dy]
+    foreach sink $group {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $limit} {
+      continue
+    }
+    set cx 0
+    set cy 0
+    foreach sink $group {
+      set cx [expr {$cx + [lindex $sink 1]}]
+      set cy [expr {$cy + [lindex $sink 2]}]
+    }
+    # A leaf buffer of the tree builder is cloned at the group, on the net
+    # in front of it, so the group keeps its number of stages and the long
+    # wire moves up to a net that ends at one buffer input. A tap or a clock
+    # gate, which has no tree net in front of it, gets a buffer after it. A
+    # leaf buffer right behind a clock gate is left as it is, since a clone
+    # would load the gate's weak output.
+    set master [[$driver getMaster] getName]
+    if {[regexp {__clk(buf|inv)_[0-9]+$} $master] && ![dict exists $::tap_places [$driver getName]]} {
+      set input [[$driver findITerm A] getNet]
+      set parent [$input getFirstDriverInst]
+      if {$parent eq "NULL" || ![regexp {__clk(buf|inv)_[0-9]+$} [[$parent getMaster] getName]]} {
+        continue
+      }
+    } else {
+      set master $::env(CTS_LEAF_SPLIT_BUFFER)
+      set input $net
+    }
+    set name "clkleaf_split_[incr ::leaf_splits]"
+    set output [trunk_cell $master $name \
+      [microns [expr {$cx / [llength $group]}]] [microns [expr {$cy / [llength $group]}]] $input ${name}_net]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr added
+  }
+  return $added
+}
+
+# The nets of every tree, reached from its root through clock buffers and
+# inverters; a clock gate's tree has a root of its own.
+set leaf_splits 0
+set split_nets 0
+set tree_nets {}
+set pending {}
+foreach root $roots {
+  lappend pending [$block findNet $root]
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__clk(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm [expr {[string match *clkinv* [[[$iterm getInst] getMaster] getName]] ? "Y" : "X"}]] getNet]
+    }
+  }
+}
+foreach net $tree_nets {
+  if {[split_leaf $net [units $::env(CTS_LEAF_SPAN)]] > 0} {
+    incr split_nets
+  }
+}
+puts "cts: $leaf_splits far leaf groups on buffers of their own, on $split_nets leaves"
 
 # Find the leaf nets of a tree
 # Leaves are the nets reached from the root through clock buffers and
@@ -396,14 +551,21 @@ foreach {iterm root} $sram_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
 }
 
-# Hang the named launch registers on their taps
+# Hang the named launch registers nearer their taps
 # Every failing setup path of the release run (70 of the 71 paths below
 # 0.3 ns at ss) starts at lane 1's write_valid_18 register, which feeds the
 # classifier's issue gate through the bank-hold prediction; its leaf arrived
 # 0.40 ns after the FIFO entry registers that capture the paths (runs/13),
 # and 0.59 ns after on global-route parasitics in runs/14's trial. Each
-# register named in CTS_EARLY_REGISTERS leaves its leaf for the tap above it,
-# which carries the clock upright one or two buffer stages earlier. Its
+# register named in CTS_EARLY_REGISTERS leaves its leaf for the net
+# CTS_EARLY_LEVELS + 1 buffer stages above it, or for its tap where that comes
+# first, through a buffer of its own beside it, which stands in for the
+# level in between. Hung on its tap, whose tree now keeps its root buffer, it
+# arrived 1.1 ns before the latest clk_core register in a trial, more than the
+# 0.6 ns skew limit allows; left on its leaf, the FIFO entries that it feeds
+# kept too little setup room to mend five hold misses at the clock tree
+# stage; hung on the root buffer's net, beside 16 clkbuf_16 inputs, its clock
+# pin saw 0.29 ns of slew at tt. Its
 # input comes from the previous stage of its own lane pipeline and its
 # outputs go to the lane's write-back and to the prediction logic, so the
 # earlier clock costs setup only on that one short input path, and the hold
@@ -416,26 +578,22 @@ foreach name $::env(CTS_EARLY_REGISTERS) {
   }
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
-  set tap ""
-  while {$tap eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver ne "" && [dict exists $tap_places [$driver getName]]} {
-      set tap $net
-    } elseif {$driver ne "" && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} {
+  for {set level 0} {$level <= $::env(CTS_EARLY_LEVELS)} {incr level} {
+    set driver [$net getFirstDriverInst]
+    if {$driver ne "NULL" && [dict exists $tap_places [$driver getName]]} {
+      break
+    } elseif {$driver ne "NULL" && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]]} {
       set net [[$driver findITerm A] getNet]
     } else {
       error "cts: no tap above $name"
     }
   }
+  lassign [$clock_pin getAvgXY] found x y
+  set buffer_net [trunk_cell $::env(CTS_EARLY_BUFFER) "clk_early_[$inst getId]" [microns $x] [microns $y] $net "clk_early_[$inst getId]_net"]
   $clock_pin disconnect
-  $clock_pin connect $tap
+  $clock_pin connect $buffer_net
   dict set early_registers $name 1
-  puts "cts: $name on tap net [$tap getName]"
+  puts "cts: $name on a buffer of its own on net [$net getName], $level levels above its leaf"
 }
 
 # Legalize the tree

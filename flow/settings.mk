@@ -208,13 +208,26 @@ CTS_TRUNK_ROUNDS ?= 3
 # 2,144 clock pins over 150 ps at tt (runs/13).
 CTS_GATE_FLAT ?= 64
 CTS_GATE_FLAT_SPAN ?= 150
+# A tree's root buffer that drives more than CTS_FOLD_FAR_LOADS loads is
+# folded into its tap or gate only where it stands within CTS_FOLD_REACH um
+# of it (Manhattan).
+CTS_FOLD_REACH ?= 150
+CTS_FOLD_FAR_LOADS ?= 8
+# Registers of one leaf are split into groups of at most this span (um,
+# half-perimeter); a group that does not fit within it together with the
+# leaf's driver gets a buffer of its own.
+CTS_LEAF_SPAN ?= 250
+CTS_LEAF_SPLIT_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 # An inverting tap that drives more than this many loads after the fold gets
 # the stronger inverter.
 CTS_TAP_STRONG_LOADS ?= 8
 CTS_TAP_STRONG_INVERTER ?= sky130_fd_sc_hd__clkinv_16
-# Registers clocked from their column's tap rather than a leaf, for setup
-# (useful skew, runs/13 and runs/14).
+# Registers clocked CTS_EARLY_LEVELS stages earlier than their leaf, through
+# a CTS_EARLY_BUFFER of their own, for setup (useful skew, runs/13 and
+# runs/14).
 CTS_EARLY_REGISTERS ?= u_lane1/write_valid_18_reg
+CTS_EARLY_LEVELS ?= 1
+CTS_EARLY_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
 # clk_core and clk_fab mean arrivals are matched within 50 ps at the slow corner.
 CTS_BALANCE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_BALANCE_TOLERANCE ?= 0.05
@@ -279,7 +292,10 @@ ROUTE_ANTENNA_ROUNDS ?= 3
 # a second round rerouted 748 nets and left 49 routing violations after 64
 # iterations; a round now stops early where nothing is left to mend.
 ECO_ROUNDS ?= 2
-ECO_HOLD_MARGIN ?= 0.02
+# Hold margins of the ECO's repair and count, in both modes: in run 18 the
+# ECO's extraction left no endpoint below 20 ps of hold in shift, where
+# sign-off read -0.004 ns at ff (map_data[28] to u_map_loader/start[28]).
+ECO_HOLD_MARGIN ?= 0.05
 # Setup margin of the ECO's repair and count: on run 17's worst path the ECO's
 # extraction read +0.012 ns where sign-off read -0.020 ns (runs/17).
 ECO_SETUP_MARGIN ?= 0.05
@@ -294,7 +310,7 @@ ECO_ANTENNA_BUFFER ?= sky130_fd_sc_hd__buf_8
 ECO_ANTENNA_SETUP_ROOM ?= 0.3
 # An endpoint below this hold slack in scan shift (ns) gets this delay cell in
 # front of it, where its functional setup slack keeps the room (ns).
-ECO_SHIFT_HOLD_MARGIN ?= 0.02
+ECO_SHIFT_HOLD_MARGIN ?= 0.05
 ECO_SHIFT_HOLD_CELL ?= sky130_fd_sc_hd__dlygate4sd1_1
 ECO_SHIFT_SETUP_ROOM ?= 1.0
 # Delay cells from the shortest to the longest: one on a failing setup path
