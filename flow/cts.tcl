@@ -557,15 +557,16 @@ foreach {iterm root} $sram_clock_pins {
 # classifier's issue gate through the bank-hold prediction; its leaf arrived
 # 0.40 ns after the FIFO entry registers that capture the paths (runs/13),
 # and 0.59 ns after on global-route parasitics in runs/14's trial. Each
-# register named in CTS_EARLY_REGISTERS leaves its leaf for the net
-# CTS_EARLY_LEVELS + 1 buffer stages above it, or for its tap where that comes
-# first, through a buffer of its own beside it, which stands in for the
-# level in between. Hung on its tap, whose tree now keeps its root buffer, it
-# arrived 1.1 ns before the latest clk_core register in a trial, more than the
-# 0.6 ns skew limit allows; left on its leaf, the FIFO entries that it feeds
-# kept too little setup room to mend five hold misses at the clock tree
-# stage; hung on the root buffer's net, beside 16 clkbuf_16 inputs, its clock
-# pin saw 0.29 ns of slew at tt. Its
+# register named in CTS_EARLY_REGISTERS gets a buffer of its own beside it,
+# driven from the net CTS_EARLY_LEVELS buffer stages above its leaf, or from
+# its tap where that comes first: a light leaf of one register, earlier than
+# its own crowded one. Hung on its tap, whose tree now keeps its root buffer,
+# it arrived 1.1 ns before the latest clk_core register in a trial, and
+# through a buffer on the tap's net 1.07 ns before, more than the 0.6 ns skew
+# limit allows; left on its leaf, the FIFO entries that it feeds kept too
+# little setup room to mend five hold misses at the clock tree stage; hung on
+# the root buffer's net itself, beside 16 clkbuf_16 inputs, its clock pin saw
+# 0.29 ns of slew at tt. Its
 # input comes from the previous stage of its own lane pipeline and its
 # outputs go to the lane's write-back and to the prediction logic, so the
 # earlier clock costs setup only on that one short input path, and the hold
@@ -578,7 +579,7 @@ foreach name $::env(CTS_EARLY_REGISTERS) {
   }
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
-  for {set level 0} {$level <= $::env(CTS_EARLY_LEVELS)} {incr level} {
+  for {set level 0} {$level < $::env(CTS_EARLY_LEVELS)} {incr level} {
     set driver [$net getFirstDriverInst]
     if {$driver ne "NULL" && [dict exists $tap_places [$driver getName]]} {
       break
@@ -593,7 +594,7 @@ foreach name $::env(CTS_EARLY_REGISTERS) {
   $clock_pin disconnect
   $clock_pin connect $buffer_net
   dict set early_registers $name 1
-  puts "cts: $name on a buffer of its own on net [$net getName], $level levels above its leaf"
+  puts "cts: $name on a buffer of its own on net [$net getName], $level levels above its leaf net"
 }
 
 # Legalize the tree

@@ -222,9 +222,9 @@ CTS_LEAF_SPLIT_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 # the stronger inverter.
 CTS_TAP_STRONG_LOADS ?= 8
 CTS_TAP_STRONG_INVERTER ?= sky130_fd_sc_hd__clkinv_16
-# Registers clocked CTS_EARLY_LEVELS stages earlier than their leaf, through
-# a CTS_EARLY_BUFFER of their own, for setup (useful skew, runs/13 and
-# runs/14).
+# Registers clocked through a CTS_EARLY_BUFFER of their own, driven from the
+# net CTS_EARLY_LEVELS stages above their leaf, for setup (useful skew,
+# runs/13 and runs/14).
 CTS_EARLY_REGISTERS ?= u_lane1/write_valid_18_reg
 CTS_EARLY_LEVELS ?= 1
 CTS_EARLY_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
