@@ -159,9 +159,35 @@ Taps
    more than 300 registers gets one tap for each 300, split from south to
    north. The tree builder is given the tap nets alone, so the trunk is not
    buffered again, and the root buffer that it puts under every tap is folded
-   into the tap. An inverting tap that then drives more than eight loads
+   into the tap. A root that drives more than eight loads from over 150 um
+   away stays (``CTS_FOLD_REACH``, ``CTS_FOLD_FAR_LOADS``): folded,
+   ``clk_core_tap_w3_1`` in the band drove the 16 first-level buffers of a
+   tree 300 to 560 um north with 0.54 ns of slew at ss (``runs/18``). In a
+   trial on run 19's placement the rule kept 11 of 79 roots, and the latest
+   clk_core register at the end of the stage came 0.09 ns earlier (3.235
+   against 3.323 ns). An inverting tap that then drives more than eight loads
    becomes a clkinv_16: clkinv_8 taps drove 16 buffers over up to 790 um with
    slews over 0.5 ns at ss (``runs/13``).
+
+Wide leaves
+   The tree builder's last level can hang registers on both sides of a macro
+   row, or along a macro edge, on one leaf: the 141 clock pins over 150 ps at
+   tt in run 18 hung on 21 such leaves, each spanning 232 to 605 um
+   (``runs/18``). The registers of every leaf are split, at the widest
+   gap along the longer side, into groups that span at most 250 um
+   (half-perimeter, ``CTS_LEAF_SPAN``). A group that fits in that span
+   together with the leaf's driver stays; every other group gets a clone of
+   the leaf buffer at its centre, on the net in front of the leaf buffer, so
+   it keeps its number of stages and the long wire ends at one buffer input.
+   A leaf driven by a tap or a clock gate gets a clkbuf_8 instead, and a leaf
+   buffer right behind a clock gate is left alone. Every tap is lined up to
+   the latest tree, so a split must not slow that one: at a 150 um span the
+   trial split 184 groups, 92 of them in the gated rows of the report unit
+   and of lane 0, and the report unit's rows, the latest tree, arrived 0.21 ns
+   later at ss. At 250 um it split 29 groups, the latest registers stayed
+   where they were (3.258 ns clk_core, 3.418 ns clk_fab with the constraints'
+   derates) and the clock pins over 150 ps at tt went from 121 to 3, on
+   placement parasitics.
 
 Clock gates
    The clock gates (107 sdlclkp_2 cells on clk_core) hang on taps of their
@@ -224,9 +250,16 @@ Useful skew
    ``write_valid_18`` register, which feeds the classifier's issue gate
    through the bank-hold prediction, and its leaf arrived 0.40 ns after the
    FIFO entry registers that capture those paths (``runs/13``). A register
-   named in ``CTS_EARLY_REGISTERS`` is moved from its leaf onto the tap above
-   it, which carries the clock upright one or two buffer stages earlier, and
-   the skew step leaves it there. Its only input comes from the previous
+   named in ``CTS_EARLY_REGISTERS`` gets a clkbuf_4 of its own beside it,
+   driven from the net two stages above its leaf or from its tap where that
+   comes first, so its clock arrives one stage earlier than its leaf's
+   (``CTS_EARLY_LEVELS``), and the skew step leaves it there. Until run 18 it
+   hung on the tap itself; with the tap's root kept (above) it then arrived
+   1.1 ns before the latest clk_core register in a trial, past the 0.6 ns
+   skew limit, and on the root's own net, beside 16 clkbuf_16 inputs, its
+   clock pin saw 0.29 ns of slew at tt. Left on its leaf, it left the FIFO
+   entries too little setup room to mend five hold misses at the clock tree
+   stage. Its only input comes from the previous
    stage of the lane pipeline, so the earlier clock costs setup on that one
    short path, and the hold repair that follows sees the earlier launch.
 
@@ -318,10 +351,12 @@ Timing ECO
 ``flow/eco.tcl`` extracts the routed wires as sign-off does, with the kit's
 OpenRCX rules and contact resistances, the max RC corner for the slow corner
 and the min RC corner for the fast one, and counts setup endpoints below 50 ps
-and hold endpoints below 20 ps at both corners. The setup margin
-(``ECO_SETUP_MARGIN``) covers the difference between its extraction and
-sign-off's: on run 17's worst path the ECO read +0.012 ns where sign-off read
--0.020 ns. Until run 13 it read the
+and hold endpoints below 50 ps at both corners, in both modes. The margins
+(``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``, ``ECO_SHIFT_HOLD_MARGIN``) cover the
+difference between its extraction and sign-off's: on run 17's worst path the
+ECO read +0.012 ns of setup where sign-off read -0.020 ns, and in run 18 it
+read no endpoint below +0.020 ns of hold in shift where sign-off read
+-0.004 ns at ff (``runs/18``). Until run 13 it read the
 platform's rules at both corners, which gave 0.8 ns less clock latency at ss
 than sign-off found: the ECO read -0.275 ns where sign-off read -0.959 ns
 (``runs/13``). While slew, capacitance and setup are repaired, the weaker
