@@ -251,15 +251,16 @@ Useful skew
    through the bank-hold prediction, and its leaf arrived 0.40 ns after the
    FIFO entry registers that capture those paths (``runs/13``). A register
    named in ``CTS_EARLY_REGISTERS`` gets a clkbuf_4 of its own beside it,
-   driven from the net two stages above its leaf or from its tap where that
-   comes first, so its clock arrives one stage earlier than its leaf's
-   (``CTS_EARLY_LEVELS``), and the skew step leaves it there. Until run 18 it
-   hung on the tap itself; with the tap's root kept (above) it then arrived
-   1.1 ns before the latest clk_core register in a trial, past the 0.6 ns
-   skew limit, and on the root's own net, beside 16 clkbuf_16 inputs, its
-   clock pin saw 0.29 ns of slew at tt. Left on its leaf, it left the FIFO
-   entries too little setup room to mend five hold misses at the clock tree
-   stage. Its only input comes from the previous
+   driven from the net one stage above its leaf (``CTS_EARLY_LEVELS``), or
+   from its tap where that comes first: a light leaf of one register, earlier
+   than its own crowded one, and the skew step leaves it there. Until run 18
+   it hung on the tap itself; with the tap's root kept (above) it then
+   arrived 1.1 ns before the latest clk_core register in a trial, and 1.07 ns
+   before through a clkbuf_4 on the tap's net, past the 0.6 ns skew limit; on
+   the root's own net, beside 16 clkbuf_16 inputs, its clock pin saw 0.29 ns
+   of slew at tt. Left on its leaf, it left the FIFO entries too little setup
+   room to mend five hold misses at the clock tree stage. Its only input
+   comes from the previous
    stage of the lane pipeline, so the earlier clock costs setup on that one
    short path, and the hold repair that follows sees the earlier launch.
 

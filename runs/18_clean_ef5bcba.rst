@@ -166,5 +166,8 @@ tt and the early register's arrival come from a census script on the stage's dat
      - write_valid_18's pin at 0.29 ns (root net with 16 clkbuf_16 inputs)
 
 acb508c takes the last row and gives write_valid_18 a clkbuf_4 of its own on its tap's net,
-and raises the ECO's hold margins to 50 ps in both modes. Run 21 is that commit resumed at the
-clock tree stage from run 19's placement.
+and raises the ECO's hold margins to 50 ps in both modes. Its clock tree stage, the first of
+run 21, brought write_valid_18 in at 2.184 ns at ss against a clk_core latest of 3.258 ns,
+1.07 ns apart, and was stopped at global route; fd83430 drives that buffer from the root's net
+one stage above the leaf instead. Run 21 is fd83430 resumed at the clock tree stage from run
+19's placement.
