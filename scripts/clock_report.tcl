@@ -149,7 +149,11 @@ proc judge_sessions {failed} {
   foreach mode $::report_modes {
     foreach corner $::report_corners {
       set file $::parts/${mode}_$corner.txt
+      # A session whose figures are gone is a miss, never a skip: in run 21
+      # a second report started beside the first deleted the first one's
+      # func tt figures, and the table was judged without them.
       if {![file exists $file]} {
+        lappend misses "no figures for $mode $corner ($file)"
         continue
       }
       set seen {}
