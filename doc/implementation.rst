@@ -176,11 +176,18 @@ Wide leaves
    (``runs/18``). The registers of every leaf are split, at the widest
    gap along the longer side, into groups that span at most 250 um
    (half-perimeter, ``CTS_LEAF_SPAN``). A group that fits in that span
-   together with the leaf's driver stays; every other group gets a clone of
-   the leaf buffer at its centre, on the net in front of the leaf buffer, so
-   it keeps its number of stages and the long wire ends at one buffer input.
-   A leaf driven by a tap or a clock gate gets a clkbuf_8 instead, and a leaf
-   buffer right behind a clock gate is left alone. Every tap is lined up to
+   together with the leaf's driver stays; every other group, a lone register
+   too, gets a clone of the leaf buffer at its centre, on the net in front of
+   the leaf buffer, so it keeps its number of stages and the long wire ends
+   at one buffer input. Where that net already drives more than four loads
+   (``CTS_LEAF_CLONE_LOADS``), and where a tap or a clock gate drives the
+   leaf, the group gets a clkbuf_16 after the leaf's driver instead, and the
+   registers that stay get one of their own, so none is left on the long
+   wire. A leaf buffer right behind a clock gate is left alone. Run 21 cloned
+   onto every net in front of a leaf: clones beside the 16 first-level
+   buffers of a tap and of clk_smp's root took those nets to 0.68 ns of slew
+   at ss (68 pins over 0.5 ns), and a tap's one register 500 um away, which
+   was not split, kept 197 ps at tt (``runs/21``). Every tap is lined up to
    the latest tree, so a split must not slow that one: at a 150 um span the
    trial split 184 groups, 92 of them in the gated rows of the report unit
    and of lane 0, and the report unit's rows, the latest tree, arrived 0.21 ns

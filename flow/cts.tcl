@@ -412,11 +412,16 @@ proc split_leaf {net limit} {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
-  if {$driver eq "" || [llength $sinks] < 2} {
+  # A lone register far from its driver is a group too: clk_fab_tap_e4
+  # clocked one SRAM dout capture register about 500 um away, at 197 ps of
+  # clock-pin slew at tt in run 21.
+  if {$driver eq "" || [llength $sinks] == 0} {
     return 0
   }
   lassign [$driver getLocation] dx dy
   set added 0
+  set buffered 0
+  set moved {}
   foreach group [leaf_groups $sinks $limit] {
     set xs [list $dx]
     set ys [list $dy]
@@ -436,20 +441,29 @@ proc split_leaf {net limit} {
     }
     # A leaf buffer of the tree builder is cloned at the group, on the net
     # in front of it, so the group keeps its number of stages and the long
-    # wire moves up to a net that ends at one buffer input. A tap or a clock
-    # gate, which has no tree net in front of it, gets a buffer after it. A
+    # wire moves up to a net that ends at one buffer input. Where that net
+    # already drives more than CTS_LEAF_CLONE_LOADS loads, and after a tap or
+    # a clock gate, which have no tree net in front of them, the group gets
+    # a buffer after the leaf's driver instead: in run 21, clones on tap
+    # clk_core_tap_e4's net, beside its 16 first-level buffers, and on
+    # clk_smp's root net took those nets to 0.62 to 0.67 ns of slew at ss. A
     # leaf buffer right behind a clock gate is left as it is, since a clone
     # would load the gate's weak output.
     set master [[$driver getMaster] getName]
+    set input $net
     if {[regexp {__clk(buf|inv)_[0-9]+$} $master] && ![dict exists $::tap_places [$driver getName]]} {
-      set input [[$driver findITerm A] getNet]
-      set parent [$input getFirstDriverInst]
+      set parent_net [[$driver findITerm A] getNet]
+      set parent [$parent_net getFirstDriverInst]
       if {$parent eq "NULL" || ![regexp {__clk(buf|inv)_[0-9]+$} [[$parent getMaster] getName]]} {
         continue
       }
+      if {[llength [$parent_net getITerms]] - 1 <= $::env(CTS_LEAF_CLONE_LOADS)} {
+        set input $parent_net
+      } else {
+        set master $::env(CTS_LEAF_SPLIT_BUFFER)
+      }
     } else {
       set master $::env(CTS_LEAF_SPLIT_BUFFER)
-      set input $net
     }
     set name "clkleaf_split_[incr ::leaf_splits]"
     set output [trunk_cell $master $name \
@@ -458,8 +472,37 @@ proc split_leaf {net limit} {
       set iterm [lindex $sink 0]
       $iterm disconnect
       $iterm connect $output
+      dict set moved $iterm 1
+    }
+    if {$input eq $net} {
+      incr buffered
     }
     incr added
+  }
+  # Where a group's buffer hangs on the leaf itself, the registers that stay
+  # get a buffer of their own too, so they are not left on the long wire to
+  # that buffer's input and keep the same number of stages as the group.
+  set staying {}
+  foreach sink $sinks {
+    if {![dict exists $moved [lindex $sink 0]]} {
+      lappend staying $sink
+    }
+  }
+  if {$buffered > 0 && [llength $staying] > 0} {
+    set cx 0
+    set cy 0
+    foreach sink $staying {
+      set cx [expr {$cx + [lindex $sink 1]}]
+      set cy [expr {$cy + [lindex $sink 2]}]
+    }
+    set name "clkleaf_split_[incr ::leaf_splits]"
+    set output [trunk_cell $::env(CTS_LEAF_SPLIT_BUFFER) $name \
+      [microns [expr {$cx / [llength $staying]}]] [microns [expr {$cy / [llength $staying]}]] $net ${name}_net]
+    foreach sink $staying {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
   }
   return $added
 }

@@ -217,7 +217,11 @@ CTS_FOLD_FAR_LOADS ?= 8
 # half-perimeter); a group that does not fit within it together with the
 # leaf's driver gets a buffer of its own.
 CTS_LEAF_SPAN ?= 250
-CTS_LEAF_SPLIT_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+CTS_LEAF_SPLIT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+# A far group's clone hangs on the net in front of its leaf only where that
+# net drives at most this many loads; otherwise a CTS_LEAF_SPLIT_BUFFER
+# follows the leaf's driver.
+CTS_LEAF_CLONE_LOADS ?= 4
 # An inverting tap that drives more than this many loads after the fold gets
 # the stronger inverter.
 CTS_TAP_STRONG_LOADS ?= 8
