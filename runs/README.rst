@@ -169,3 +169,30 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 0
      - 0 router violations; sign-off DRC and LVS clean; no antenna net
      - 81,359 synthesized, 949,840 um2 of cells
+   * - ``18_clean_ef5bcba.rst``
+     - ef5bcba, from an empty build folder
+     - GDS; sign-off run cut short by the session's end (no DRC, LVS or verdict)
+     - -0.016 (sign-off, ss)
+     - -0.016 (1 endpoint)
+     - -0.004 ns at ff in shift, 1 endpoint (sign-off)
+     - 0
+     - not run
+     - 81,359 synthesized
+   * - ``20_clean_985717d.rst``
+     - 985717d, from an empty build folder
+     - GDS and whole sign-off run
+     - +0.044 (sign-off)
+     - 0.000
+     - passes, +0.055 ns (sign-off)
+     - 0
+     - sign-off DRC and LVS clean; no antenna net
+     - 81,359 synthesized, 943,260 um2 of cells
+   * - ``21_roots_and_leaves.rst``
+     - fd83430 (from run 20's placement)
+     - GDS and whole sign-off run
+     - +0.038 (sign-off)
+     - 0.000
+     - passes, +0.026 ns at ff in shift (sign-off)
+     - 0
+     - sign-off DRC and LVS clean; no antenna net
+     - 81,359 synthesized, 946,837 um2 of cells
