@@ -6,7 +6,8 @@ taken off, the ECO's 50 ps setup margin; RTL 861c634), built with ``make signoff
 clone with an empty build folder, at 8 threads and 14 for the routing stages and the ECO. It
 ran beside run 21 and the clock tree trials, from the ECO on at a lower priority than run 21,
 so its stage times are upper bounds. Its placement, clock tree and global route repeat those of
-run 19, the same flow resumed from a trial folder, figure for figure (global route: setup
+run 19, the same flow resumed at the shift stage from a clock tree trial folder and stopped
+during its ECO to free the machine for run 21, figure for figure (global route: setup
 -0.065 ns on 5 endpoints in both), which shows the stages repeat at a pinned thread count.
 
 Stages

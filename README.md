@@ -46,7 +46,9 @@ of a leaf buffer now hangs only on a net of up to four loads, other far groups g
 after the leaf's driver, and a lone far register is split too. In the trial the clock-net pins
 over 0.5 ns at ss went back from 96 to 34, as many as without any split, the clock pins over
 150 ps at tt stayed at 2 (run 20's flow: 121), and clk_fab's latest register came 0.09 ns
-earlier. It has not been routed.
+earlier. It has not been routed: a run of 4a88384 from an empty build folder in a fresh clone
+(run 23) was started at the end of the session that made it and has no results in this
+repository.
 
 ## Targets and measured results
 
