@@ -79,7 +79,7 @@ folder); `runs/13` is release 1.0 (flow 6b214c2, RTL 861c634).
 | RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/17, sign-off; the check passes again in runs/20 and runs/21 (RTL and bench unchanged) |
 | mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/17, sign-off; passes again in runs/20 and runs/21 (28 of 30 in runs/21, two survivors) |
 | hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS on release 1.0: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on 534 func and 32 shift port checks (2.1 ps on a shift hold, compared, not judged), and each resolved SDC gives the constraints' worst slack; not run on runs 14 and 15 | runs/13, make handoff_check |
-| CI | about 20 minutes | 14 min 2 s in a fresh clone of addd080 with an empty HOME (`.ci/run`), at low priority beside a sign-off run; 14 min 32 s at 5f81bef beside a 14-thread ECO and a clock tree trial; 16 min 4 s at 4a30992 beside a 14-thread ECO; 8 min 3 s at 762b31d with the machine otherwise idle but for the own area report | `.ci/run` |
+| CI | about 20 minutes | 8 min 51 s in a fresh clone of 4a88384 with an empty HOME (`.ci/run`), beside run 23's 8-thread global placement; 16 min 21 s at ed1f201 at the lowest priority beside run 20's ECO and run 21's clock tree stage; 14 min 2 s at addd080, at low priority beside a sign-off run; 14 min 32 s at 5f81bef beside a 14-thread ECO and a clock tree trial; 16 min 4 s at 4a30992 beside a 14-thread ECO; 8 min 3 s at 762b31d with the machine otherwise idle but for the own area report | `.ci/run` |
 
 ## What is closed and what is open
 
@@ -184,7 +184,7 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 14 min 2 s in a fresh clone of addd080 with an empty HOME (`.ci/run`) beside a sign-off run, and 8 min 3 s at 762b31d on an otherwise idle machine |
+| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 8 min 51 s in a fresh clone of 4a88384 with an empty HOME (`.ci/run`) beside a global placement run, 14 min 2 s at addd080 beside a sign-off run, and 8 min 3 s at 762b31d on an otherwise idle machine |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and the slow-corner timing report |
 | `make gds` | every stage on to the routed, filled database and `final.gds` |
 | `make signoff` | every stage, the whole sign-off run, then `make own_checks` |
