@@ -144,9 +144,12 @@ Open, each also in `signoff/pending` with its figure and cause (run 21's figures
 - Clock trees (own clock report): clk_fab's skew at ss is 0.731 ns (limit 0.6) in both modes,
   set by SRAM dout capture registers at both ends (`u_coef_bank0/dout1[8]` at 3.472 ns,
   `u_modem_high/dout1[24]` at 2.741 ns); insertion passes for every tree and clk_core's skew
-  passes (0.492 ns). In ff75fbc's trial clk_fab's latest register came 0.09 ns earlier (0.45 ns
-  of skew at the clock tree stage, where run 21's stage read 0.53 ns); the routed wires added
-  0.2 ns in run 21.
+  passes (0.492 ns). The tree stage lines its taps up on placement parasitics, which miss the
+  routed detour of tap nets that drop 545 um from the band to the edge channel: the latest
+  register's tap hop took 0.011 ns placed and 0.19 ns routed at ss. Timing the line-up on a
+  global route of the clock nets is the next step. In ff75fbc's trial clk_fab's latest
+  register came 0.09 ns earlier (0.45 ns of skew at the clock tree stage, where run 21's stage
+  read 0.53 ns).
 - The clocked-reset minimum for rst_core_n (6 clk_core cycles) rests on a written worst-case sum
   with 1.8 ns of margin (`doc/design_review.rst`, C1).
 - Clock-pin slew at every clock-tree pin is not an own check: the constraints set no
