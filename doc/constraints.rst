@@ -67,6 +67,12 @@ are aligned only within 0.3 ns, and that skew is added to the uncertainty of tho
      - 0.3662109375 + 0.3 = 0.6662109375
      - 0.05 + 0.3 = 0.35
 
+The clk_core to clk_fab paths end at the AHB slave. They are the STATUS, IRQ_STATUS,
+REPORT_STATUS, count and TIMESTAMP values into the read data register, the freeze and report-ready
+flags into ahb_irq's register and, from release 1.2, STATUS bits 3:0 into ahb_irq's register as
+IRQ_STATUS.ERROR. The clk_fab to clk_core paths are the configuration registers and the posted
+writes. Each is a single-cycle path on the shared root, and none needs a synchronizer.
+
 clk_smp and clk_ts are asynchronous to every other clock.
 
 Modes

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements alone by reviewers who had no part in it. Each
 finding below has its failing case, the fix now in :doc:`plan`, and the bench run or flow run that
-covers it. A cover marked *open* has not run yet; the README lists what is open.
+covers it. Flow covers give the figure of run 25, the run of release 1.1, unless they name another
+run.
 
 Bench runs are the plusargs entries of ``design.json`` (``tb/README.rst`` maps them). Flow runs
 are recorded in ``runs/``.
@@ -58,39 +59,34 @@ are recorded in ``runs/``.
        meet.
      - serious
      - A read register per macro beside it, one 32-bit read bus, channels sized from a track count.
-     - floorplan check (read registers in the edge channels); global route of ``runs/06``: 119
-       overflowed edges, some in the south channel beside lane 0's pins, and 85 with the trunks
-       of ``runs/07``; the channel study there traces them to the passage beside report_ram1
-       and the south channel at x 1800 to 2000 um; the routed pass of ``runs/08`` (placed
-       without timing weights): 650 edges, with a coef_bank0 read-register net taken over the
-       bank on met5; sign-off electrical check of ``runs/08``: SRAM output pins up to
-       32.45 fF at tt against 27.56 fF (coef_bank0 dout0[7], map_ram dout1[19]). Since then
-       the nine read registers drive one 32-bit read bus chained through the wrappers (RTL
-       861c634) and each read register stands at its dout pin's column (flow ebed10a): the
-       global route has no overflow in ``runs/12`` and ``runs/13``, and the sign-off
-       electrical check of ``runs/13`` finds no capacitance over its limit at any corner, SRAM
-       output pins included
+     - floorplan check (read registers in the edge channels); run 25: no global-route
+       overflow, and sign-off electrical finds SRAM output pins at most 11.92 fF at tt against
+       27.56 fF (u_modem_high dout1[22]). The bus is chained through the wrappers since RTL
+       861c634 and each read register stands at its dout pin's column since flow ebed10a.
+       Before that the global route overflowed in every routed run up to ``runs/11``, and
+       ``runs/08`` had SRAM output pins up to 32.45 fF
    * - R7
      - In shift, registers on the small clk_smp and clk_ts trees arrive 1.5 to 2 ns before the mean,
        outside the port-skew window of 1.2 ns.
      - serious
      - Pad the clk_smp and clk_ts roots to within 0.5 ns of clk_core; chains start and end on
        clk_core or clk_fab registers.
-     - root padding in the clock-tree stage (``flow/cts.tcl``): in ``runs/08`` clk_ts went from a
-       mean of 0.781 to 2.540 ns at ss (9 pads) and clk_smp from 2.154 to 2.538 ns (2 pads),
-       against 3.000 ns for clk_core; sign-off clocks check of ``runs/08`` in shift: port skew
-       passes at tt and ff, and at ss misses by one register, u_ahb/read_select[0] on clk_fab
-       (1.311 ns against 1.2), not a clk_smp or clk_ts register (open)
+     - root padding in the clock-tree stage (``flow/cts.tcl``), which in run 25 took clk_ts from
+       a mean of 0.740 to 2.448 ns at ss with 9 pads and left clk_smp at 2.620 ns, against
+       2.920 ns for clk_core; run 25, sign-off clocks check in shift: port skew 0.540 ns at ss
+       against 1.2 ns, no port register over at any corner
    * - R8
      - A zero-wait SRAM read or a clk_core register on an AHB port cannot meet the 11.0 ns budget.
      - serious
      - Every ahb_* port is registered on clk_fab; memory reads take three wait states.
-     - sign-off timing of ahb_* ports (open), bench ahb
+     - run 25, sign-off timing of the ahb_* ports: input setup +5.855 ns and output setup
+       +10.308 ns at ss, input hold +0.092 ns at ff in shift; bench ahb
    * - R9
      - Rounded periods and uncertainties in the lock were looser than the exact figures.
      - serious
      - The lock and the constraints use the exact figures.
-     - sign-off sdc check in every CI run of early, and in the whole run of ``runs/08`` (passes)
+     - sign-off sdc check in every CI run of early, and in run 25 (periods and uncertainties
+       hold at every corner in both modes). The lock check had no lock to compare in run 25
    * - R10
      - FIFO overflow was undefined while the valid-only FFT port keeps sending.
      - medium
@@ -120,34 +116,30 @@ are recorded in ``runs/``.
      - Stages too deep for the slow corner (an 8 by 8 complex product and add needs 10.1 ns).
      - medium
      - Three-stage complex multiply and two-stage LMS product, output latency 9.
-     - placed slow-corner timing: met on every clock after the estimator fix (``runs/02``,
-       ``runs/04``, ``runs/06``); after the clock tree -1.21 ns on port paths (``runs/06``);
-       sign-off slack of ``runs/08``, placed without timing weights: -2.908 ns at ss on a
-       classifier path whose wire buffer on a detoured net takes 3.49 ns, not a multiplier
-       or LMS stage (open)
+     - run 25, sign-off setup at ss: the worst multiplier stage +0.044 ns (lane 1, first_high
+       to rounded_i) and the worst LMS product stage +1.324 ns. The block's worst path,
+       +0.0013 ns, runs from the timestamp unit to the classifier
    * - R15
      - The band between two full macro rows is too small for a lane with its coefficient unit.
      - medium
      - No macro row stands over the centre, so the lanes extend north.
-     - floorplan check and the placed picture (``runs/04``); global route of ``runs/06``:
-       overflow between the report SRAMs and the west coefficient bank; the placed and routed
-       pictures of ``runs/08`` and its sign-off placement check (passes); the overflow stays
-       (650 edges in ``runs/08``) (open)
+     - floorplan check and the placed picture (``runs/04``); run 25: no global-route overflow
+       on any layer (``runs/25_congestion.png``), and the sign-off placement and routing checks
+       pass
    * - R16
      - The SRAMs' 0.04 ns address and mask slew limit is met by no cell.
      - medium
      - The pins are listed under the sign-off macro-pin entries, with a run-time Liberty copy and
        a driver at each pin.
-     - the macro-pin entries passed the sdc check of early and of ``runs/08``; sign-off
-       electrical check of ``runs/08``: 192 listed macro pins held to the SDC's limits, and
-       the check fails on 7,677 pins at ss, worst on wire buffers of the detoured nets; the
-       SRAM address-pin figures were not read out of it (open)
+     - run 25, sign-off sdc and electrical checks: the 192 listed macro pins are held to the
+       SDC's limits, and no pin is over 0.5 ns at any corner. The worst SRAM address pin,
+       u_coef_bank2 addr0[1], reads 0.484 ns at ss (an estimate, on typical-only SRAM Liberty)
    * - R17
      - With every strap as a supply pin, the IR drop reads under 1% and shows nothing.
      - medium
      - The supply enters at the strap ends on all four edges, which the sign-off feed points give.
-     - sign-off ir check of ``runs/08``, fed at the 246 VPWR and 250 VGND points of the strap
-       ends: 0.64% and 0.61% at 162 mW (passes; an estimate, with typical-only SRAM power)
+     - run 25, sign-off ir check fed at the 246 VPWR and 250 VGND points of the strap ends:
+       0.58% and 0.50% at 172.7 mW (an estimate, with typical-only SRAM power)
    * - R18
      - The modem table's frequency offset and pre-equalizer summary had no source.
      - low
@@ -158,7 +150,8 @@ are recorded in ``runs/``.
      - scan_en and test_mode were held only in shift, and resets were left in shifted states.
      - low
      - Both are 0 by case analysis in func, and all four resets are applied after test mode.
-     - sign-off sdc and constrained checks, scan shift simulation (open)
+     - run 25: sign-off sdc and constrained checks pass in both modes, the scan flush passes
+       on all eight chains, and bench testmode passes
    * - R20
      - The cell estimate was low against the placed count.
      - low
@@ -170,12 +163,9 @@ are recorded in ``runs/``.
        against 3.5 ns.
      - low
      - A designed trunk from the centre.
-     - own insertion-delay script at every corner: the designed trunks of ``runs/07`` give
-       3.236 ns (clk_core) and 3.294 ns (clk_fab) at ss, skew 0.385 and 0.439 ns, with
-       placement parasitics after the tree (the stock tree of ``runs/06``: 7.361 ns), but
-       3.954 ns and 1.386 ns of spread on global-route parasitics, with the trunk hops on low
-       layers; routed and extracted in ``runs/08``: clk_core 4.071 ns at ss, 2.548 ns at tt and
-       1.926 ns at ff (open at ss)
+     - run 25, own clock report on the routed and extracted block: clk_core's latest register
+       at 3.143 ns at ss, 1.799 ns at tt and 1.212 ns at ff, skew 0.470 ns at ss (``runs/08``:
+       4.071 ns at ss)
    * - R22
      - Demapper pin locations were inconsistent.
      - low
@@ -225,8 +215,9 @@ Second review
        in reset, and the ports' behaviour and the minimum lengths are restated.
      - bench edge monitor in every run (the old synchronizer fails it in resets), resets (phase
        sweeps, which an asynchronous assertion in the new synchronizer fails), sweep (bank
-       write-back, core-fabric transfers, minimum lengths), reset X check; recovery, removal,
-       setup and hold of the internal resets in sign-off timing (open)
+       write-back, core-fabric transfers, minimum lengths), reset X check; run 25, sign-off
+       timing of the internal resets in func: recovery +2.233 ns at ss, removal +0.123 ns at
+       ff, and from the reset synchronizers setup +2.075 ns at ss and hold +0.180 ns at ff
    * - S4
      - The FIFO is empty with both pointers at 9 and rst_smp_n alone clears the write pointer and
        its valid flag together. With each crossing taking up to 9.77 ns, the pointer bits can
@@ -345,7 +336,8 @@ the requirements and the floorplan alone.
      - moderate
      - The floorplan text names the band. The move stands or falls by the probe global route of
        a timing-weighted placement at the flow's density.
-     - probe global route of the placement with the moved SRAMs (``runs/11``)
+     - probe global route of the placement with the moved SRAMs (``runs/11``: no overflow);
+       run 25: no global-route overflow
    * - F2
      - The floorplan put every port-1 pin on the edge facing the die edge, but the kit's LEF has
        7 of the 8 read-address bits of the 1 KB SRAM (7 of 9 on the 2 KB) on the bottom edge or
@@ -353,7 +345,8 @@ the requirements and the floorplan alone.
        60 um side gaps.
      - low
      - :doc:`floorplan` gives the pin sides from the LEF. The nets have a whole clk_fab cycle.
-     - routed timing of the next whole run
+     - run 25, sign-off timing of the port-1 address pins: setup +11.686 ns at ss, hold
+       +0.333 ns at ff, slew at most 0.425 ns at ss (estimates, on typical-only SRAM timing)
    * - F3
      - The north channel was given as 47.42 um and the outline table as 5717.34 x 1142.40 um,
        figures of the die before RTL freeze; at the frozen die the channel is 43.24 um.

@@ -215,14 +215,15 @@ Reset values apply after rst_fab_n for configuration and after rst_core_n for st
      - sticky errors and live state
    * - 0x1C
      - IRQ_STATUS
-     - 0 FREEZE, 1 REPORT_READY
+     - 0 FREEZE, 1 REPORT_READY (R, W1C); 2 ERROR (R, release 1.2)
      - R, W1C
      - 0
      - FREEZE is set when a probe freezes the banks; writing 1 clears it and unfreezes.
-       REPORT_READY is set when a half becomes ready
+       REPORT_READY is set when a half becomes ready. ERROR is high while any of STATUS bits 3:0
+       is set (see `Error interrupt`_)
    * - 0x20
      - IRQ_ENABLE
-     - 1:0
+     - 1:0; 2 (release 1.2)
      - RW
      - 0
      - ahb_irq = OR of IRQ_STATUS AND IRQ_ENABLE
@@ -257,6 +258,29 @@ Reset values apply after rst_fab_n for configuration and after rst_core_n for st
      - R
      - 0
      - the timestamp as seen on clk_core
+
+Error interrupt
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds IRQ_STATUS.ERROR, so that a rejected or late map, a FIFO overflow or a lost
+report can raise ahb_irq. ERROR has no state of its own. It is the OR of STATUS bits 3:0
+(MAP_REJECTED, MAP_LATE, FIFO_OVERFLOW, REPORT_LOST), read on clk_fab, and it is cleared by
+clearing those bits with a W1C write to STATUS. Writing 1 to IRQ_STATUS bit 2 has no effect.
+
+With IRQ_ENABLE bit 2 set, ahb_irq rises at the first clk_fab edge strictly after the clk_core
+edge that sets the STATUS bit, one or two clk_core cycles later. A W1C write to STATUS clears its
+bits at the first clk_core edge after the clk_fab edge that ends the write's data phase, and
+ahb_irq falls at the next clk_fab edge if no bit of STATUS 3:0 is left. A read of IRQ_STATUS
+returns ERROR as the read data register captures it, like a read of STATUS.
+
+ERROR follows STATUS through every reset. rst_core_n clears it with STATUS at edge 4, so ahb_irq
+falls at the first clk_fab edge after edge 4. rst_fab_n, rst_smp_n and rst_ts_n leave it as it
+is. rst_fab_n clears IRQ_ENABLE bit 2 with the other enable bits, and ahb_irq is low while the AHB
+slave is in reset (see `Ports around a reset`_). An error that is still set in STATUS when
+rst_fab_n ends raises ahb_irq again once software sets the enable.
+
+Software of release 1.1 that writes all ones to IRQ_ENABLE now enables ERROR as well, and must
+clear STATUS to lower ahb_irq. A W1C write of all ones to IRQ_STATUS does not clear ERROR.
 
 Where requests meet
 -------------------
@@ -295,6 +319,20 @@ Where requests meet
      - The freeze is set again at the end of that probe's final preamble.
    * - W1C write to STATUS in the same cycle as a new error
      - The new error stays set.
+   * - W1C write to STATUS whose clear meets a new error at the same clk_core edge, with
+       IRQ_ENABLE bit 2 set (release 1.2)
+     - The new error stays set, so ERROR and ahb_irq stay high. An error on a bit written with 1
+       that arrives before that edge is cleared with it. One that arrives one or two clk_core
+       cycles after it sets its bit again, and ahb_irq is then low for one clk_fab cycle.
+   * - IRQ_ENABLE write that sets bit 2 while ERROR rises (release 1.2)
+     - ahb_irq is registered from IRQ_STATUS AND IRQ_ENABLE at every clk_fab edge, so it rises at
+       the first clk_fab edge that sees both bits set, in either order. No error is missed.
+   * - IRQ_ENABLE write that clears bit 2 while ERROR rises (release 1.2)
+     - The enable changes at the clk_fab edge that ends the write's data phase, and ahb_irq is
+       registered at that edge from the old enable. If ERROR rose in the clk_fab cycle before,
+       ahb_irq is high for that one clk_fab cycle. FREEZE and REPORT_READY behave the same way.
+   * - W1C write to IRQ_STATUS with bit 2 set (release 1.2)
+     - ERROR and STATUS are unchanged. Bits 0 and 1 are cleared as usual.
 
 Resets
 ------
@@ -342,8 +380,8 @@ An SRAM word written in the cycle in which rst_core_n takes effect holds either 
 the value of that write, and no other word changes. An AHB read that meets that write is repeated
 like any other. Registers that clk_fab reads from clk_core (STATUS, IRQ_STATUS, REPORT_STATUS,
 the counts and TIMESTAMP) take their reset values at edge 4 of rst_core_n. An AHB read whose
-value is sampled at that edge or later returns the reset value, and an earlier one the value
-before the reset.
+data register captures the value at a clk_fab edge after edge 4 returns the reset value, and one
+captured at edge 4 or earlier the value before the reset.
 
 Ports around a reset
 ~~~~~~~~~~~~~~~~~~~~

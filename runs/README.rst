@@ -215,3 +215,144 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 0
      - sign-off DRC and LVS clean; no antenna net; no pin over the slew limit
      - 81,359 synthesized, 951,126 um2 of cells
+
+Release 1.1
+-----------
+
+Release 1.1 is commit b0dbab5, and it is signed off. Its run, run 25 (``25_clock_slew.rst``, flow
+b54d1d5, RTL 861c634), took a fresh clone with an empty build folder to the GDS. The clone ran the
+stages up to the detailed route at 6bc7163, then took b54d1d5, which changes only the ECO, and ran
+the ECO. It then took b0dbab5, which renews ``runs/signoff.csv`` and ``signoff/pending`` and
+changes no flow file, and ``make signoff`` ran the final stage, the GDS, the sign-off run and the
+own checks. The routed database is byte for byte run 23's and run 24's, and a second copy of the
+ECO (run 25a) wrote the same ``eco.odb`` byte for byte.
+
+``make signoff`` gave SIGNOFF PASS, and every own check passed. ``signoff run
+signoff/kathakali_eqt.toml --release`` gave SIGNOFF PASS, and ``make handoff`` and ``make
+handoff_check`` passed. Release 1.0 (commit 6b214c2, run 13, ``13_release_1_0.rst``) was not
+signed off and is superseded.
+
+.. list-table:: Run 25 against earlier runs (sign-off unless named)
+   :header-rows: 1
+
+   * - Check
+     - Run 25
+     - Run 24
+     - Earlier
+   * - slack, worst over corners and modes
+     - met, setup +0.0013 ns at ss, hold +0.047 ns at ff in shift
+     - setup +0.025 ns, hold +0.046 ns
+     - release 1.0: setup -0.315 ns on 18 endpoints
+   * - pin slew over 0.5 ns (electrical)
+     - none at any corner, worst 0.484 ns at ss on an SRAM address pin
+     - 11 pins, worst 0.55 ns
+     - run 21: 68 pins, release 1.0: 2,953
+   * - clock-pin slew at tt (clocks)
+     - at most 135 ps against 150 ps, port skew passes at every corner
+     - passes
+     - run 21: 197 ps on 1 pin, release 1.0: 703 ps on 2,144
+   * - antenna
+     - no net
+     - no net
+     - release 1.0: 1 net
+   * - own clock report at ss, latest register and skew
+     - clk_core 3.143 and 0.470 ns, clk_fab 3.294 and 0.532 ns
+     - clk_core 3.201 and 0.520 ns, clk_fab 3.229 and 0.469 ns
+     - run 21: clk_fab skew 0.731 ns
+
+The setup margin is thin. The worst path runs from the timestamp unit's output register through
+twelve wire buffers (4.3 ns) to the classifier's stamp compare.
+
+The ECO of b54d1d5 mends the clock nets over the slew limit on the routed wires before it lines
+the taps up. It puts repeaters along the tap nets that drop 600 um past a coefficient bank, a
+clone beside the overloaded root of lane 1's held write-back tree, and clkinv_16 in place of two
+tap inverters. A data net's part-way buffer follows the routed wire where the straight halfway
+point lies on a macro.
+
+Every other sign-off check passed, DRC, LVS, the rtl check, IR drop and the bench among them.
+Every own check passes too, namely the scan flush, the four-state reset check, the hold report,
+the hold-buffer share (0.58%) and the clock report.
+
+History of the sign-off checks
+------------------------------
+
+Every check below passes in run 25. Each note says since when it has passed and which change
+closed it.
+
+- Slack has been met at every corner in both modes in runs 20, 21, 24 and 25 (their figures are
+  in the table of runs), with the ECO's 50 ps margins of c8b9cde and acb508c.
+- Hold passes at every corner in both modes in runs 16, 17, 20, 21, 24 and 25. Run 15 missed by
+  0.014 ns at ff on one scan input, after its ECO's second round made two clock gates larger
+  behind its own hold repair, and 153259b makes them larger ahead of it. Run 14's shift misses
+  at the map_data inputs pass since run 15, whose ECO lists shift-hold endpoints in a session
+  with the shift constraints and delays them.
+- Pin slew (electrical) has no pin over 0.5 ns in run 25. The ECO of b54d1d5 mends the clock
+  nets over the limit on the routed wires (repeaters along the two clk_fab tap nets that drop
+  past a coefficient bank, a clone beside lane 1's held write-back root, clkinv_16 for two tap
+  inverters) and puts a data net's part-way buffer on its routed wire where the straight
+  halfway point lies on a macro. Its row in ``signoff/pending`` is gone.
+- Clock-pin slew and port skew (clocks) pass in runs 24 and 25, since ff75fbc splits lone far
+  registers and far groups of a leaf onto buffers of their own. Its row in ``signoff/pending``
+  is gone.
+- The own clock report finds insertion delay and skew within their limits for every tree at
+  every corner in both modes in runs 24 and 25, since the ECO of 3f96d06 lines the trunk taps up
+  again on the routed wires.
+- Antenna finds no net in runs 16 to 25. Run 14's four met5 nets, which no number of diodes
+  mends, take a buffer beside their pins since run 15, and diode rounds now follow the ECO's last
+  reroute.
+- The global route has had no overflow with timing-weighted placement since the one read bus of
+  861c634 (``12_read_bus_chain.rst`` to ``15_closure.rst``).
+- Routing, DRC, LVS, the rtl check, equivalence, crossings, the grid, IR drop (0.58% on VPWR at
+  172.7 mW, an estimate resting on the SRAMs' typical-only power), port skew, capacitance and the
+  gate-level bench pass in runs 20, 21, 24 and 25, as in runs 13 to 17.
+
+Stage times
+-----------
+
+Times are as each run record gives them. An empty cell was not recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stages
+     - Stage time
+     - ECO
+     - Sign-off run
+     - Own checks
+   * - 13 (release 1.0)
+     - empty build folder to the end of the sign-off run
+     - about 2 h 10 min, sign-off run included
+     -
+     -
+     - 20 min more
+   * - 15
+     - clock tree to GDS
+     - about 109 min
+     - 64 min in its two rounds
+     - 40 min
+     -
+   * - 17
+     - detailed placement to GDS, with trials beside it
+     - about 143 min
+     - 92 min
+     -
+     -
+   * - 20
+     - empty build folder to GDS, beside run 21 and trials
+     - 3 h 8 min
+     - 98 min
+     - about 57 min
+     -
+   * - 24
+     - empty build folder to GDS
+     - 2 h 23 min
+     - 68 min
+     - about 45 min
+     - 23 min
+   * - 25
+     - empty build folder to GDS, with a second ECO (run 25a) beside its detailed route and ECO
+     - 3 h 33 min
+     - 6,466 s
+     -
+     - 13 min

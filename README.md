@@ -1,45 +1,13 @@
 # Kathakali-EQT
 
 Kathakali-EQT is the DOCSIS 3.1 upstream burst timing and equalizer training engine of one
-OFDMA channel: bins from the FFT cross into the core clock, are tagged from the MAP processor's
-burst map, and are equalized, sliced and LMS-trained by two lanes in step, one bin per lane per
-81.92 MHz cycle. Preamble bins train the one-tap weights and give per-burst timing, frequency,
-power and MER reports. It is a flat block, `kathakali_eqt`, on sky130hd with four clocks, nine
-SRAM macros and eight scan chains.
+OFDMA channel. Bins from the FFT cross into the core clock and are tagged from the MAP
+processor's burst map. Two lanes in step equalize, slice and LMS-train them, one bin per lane
+per 81.92 MHz cycle. Preamble bins train the one-tap weights and give per-burst timing,
+frequency, power and MER reports. The block, `kathakali_eqt`, is flat on sky130hd with four
+clocks, nine SRAM macros and eight scan chains.
 
 ![routed layout of run 25](runs/25_final.png)
-
-**Release 1.1 is commit b0dbab5, and it is signed off.** Its run, run 25
-(`runs/25_clock_slew.rst`; flow b54d1d5, RTL 861c634), took a fresh clone with an empty build
-folder to the GDS. `make signoff` gave SIGNOFF PASS, and every own check passed; `signoff run
-signoff/kathakali_eqt.toml --release` gave SIGNOFF PASS; `make handoff` and `make
-handoff_check` passed. The clone ran the stages up to the detailed route at 6bc7163, took
-b54d1d5, which changes only the ECO, and ran the ECO; it then took b0dbab5, which renews
-`runs/signoff.csv` and `signoff/pending` and changes no flow file, and `make signoff` ran the
-final stage, the GDS, the sign-off run and the own checks. Its routed database is byte for
-byte run 23's and run 24's, and a second copy of the ECO (run 25a) wrote the same `eco.odb`
-byte for byte. Release 1.0 (commit 6b214c2, run 13, `runs/13_release_1_0.rst`) was not signed
-off and is superseded.
-
-The figures are run 25's unless named:
-
-- slack: met at every corner in both modes, setup +0.0013 ns at ss and hold +0.047 ns at ff in
-  shift (run 24: +0.025 and +0.046 ns; release 1.0: setup -0.315 ns on 18 endpoints). The
-  setup margin is thin: the worst path runs from the timestamp unit's output register over
-  twelve wire buffers (4.3 ns) to the classifier's stamp compare;
-- electrical: no pin over 0.5 ns at any corner, the worst an SRAM address pin at 0.484 ns at ss
-  (run 24: 11 pins, worst 0.55 ns; release 1.0: 2,953). The ECO of b54d1d5 mends the clock nets
-  over the limit on the routed wires before it lines the taps up: repeaters along the tap
-  nets that drop 600 um past a coefficient bank, a clone beside the overloaded root of lane 1's
-  held write-back tree, clkinv_16 for two tap inverters; a data net's part-way buffer follows
-  the routed wire where the straight halfway point lies on a macro;
-- clocks: pass, clock-pin slew at tt at most 135 ps (limit 150 ps), port skew at every corner;
-- antenna: no net.
-
-Every other sign-off check passed, DRC, LVS, the rtl check, IR drop and the bench among them.
-All of the project's own checks pass: the scan flush, the four-state reset check, the hold
-report, the hold-buffer share (0.58%) and the clock report (at ss clk_core 3.143 ns latest and
-0.470 ns skew, clk_fab 3.294 and 0.532 ns).
 
 ## Targets and measured results
 
@@ -73,104 +41,55 @@ release 1.0 (flow 6b214c2, RTL 861c634).
 | hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS on run 25: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on every func port check and on all shift port checks but one (2.1 ps on a scan output hold, compared, not judged), and each stand-alone SDC gives the constraints' worst slack; PASS on runs 24 and 13 likewise; not run on runs 14 to 21 | runs/25, make handoff_check |
 | CI | about 20 minutes | 9 min 25 s in a fresh clone of b0dbab5 with an empty HOME (`.ci/run`), beside release 1.1's two sign-off runs; 11 min 24 s in a fresh clone of 907ec85 with an empty HOME, beside a sign-off run of the figure checks; 8 min 3 s at 762b31d with the machine otherwise idle but for the own area report | `.ci/run` |
 
-## What is closed and what is open
+## Status
+
+**Release 1.1 is commit b0dbab5, and it is signed off.** Its run, run 25
+(`runs/25_clock_slew.rst`), took a fresh clone with an empty build folder to the GDS. `make
+signoff` gave SIGNOFF PASS with every own check passing, and the release run of `signoff` passed
+as well. How the run was built, its figures against earlier runs and the history of each check
+are in `runs/README.rst`.
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`) with the review findings answered
-  (`doc/design_review.rst`): the plan's review (R1 to R22), the second review (S1 to S6), the
-  review of the clocked resets (C1 to C5) and of the report SRAM move (F1 to F3).
-- The bit-exact reference model and its generated cases; the full RTL with all nine SRAMs;
+- The specification (`doc/plan.rst`, `doc/interface.rst`) with every review finding answered in
+  `doc/design_review.rst` (R1 to R22, S1 to S6, C1 to C5, F1 to F3).
+- The bit-exact reference model and its generated cases, and the full RTL with all nine SRAMs.
   LANES other than 2 stops elaboration.
 - The self-checking testbench (twelve runs), coverage (99.87% lines, 98.90% branches) and
-  mutants (28 of 30, 20 of 20), passing in the release run's sign-off; `make ci` runs them.
+  mutants (28 of 30, 20 of 20), which `make ci` runs and which pass in the release run's
+  sign-off.
 - Constraints for func and shift, `design.json` and the sign-off configuration, with the
   supply feed points at the strap ends.
 - The flow from synthesis to GDS, one script per stage (`doc/implementation.rst`), with the
   ECO as a scripted stage on the routed database.
-- Global-route overflow: none, with timing-weighted placement, since the one read bus of
-  861c634 (`runs/12` to `runs/15`).
-- Routing, DRC, LVS, the rtl check, equivalence, crossings, the grid, IR drop (0.58% on VPWR at
-  172.7 mW, an estimate resting on the SRAMs' typical-only power), port skew, capacitance and
-  the gate-level bench: passing in runs 20, 21, 24 and 25, as in runs 13 to 17.
-- Slack (sign-off): met at every corner in both modes in runs 20 (+0.044 ns setup, +0.055 ns
-  hold), 21 (+0.038, +0.026 ns), 24 (+0.025, +0.046 ns) and 25 (+0.0013, +0.047 ns), with the
-  ECO's 50 ps margins (c8b9cde, acb508c).
-- Pin slew (sign-off electrical): no pin over 0.5 ns in run 25, since b54d1d5's ECO mends the
-  clock nets over the limit on the routed wires (repeaters along the two clk_fab tap nets that
-  drop past a coefficient bank, a clone beside lane 1's held write-back root, clkinv_16 for two
-  tap inverters) and puts a data net's part-way buffer on its routed wire where the straight
-  halfway point lies on a macro (run 24: 11 pins; run 21: 68; release 1.0: 2,953); the
-  pending row is gone.
-- Clock-pin slew and port skew (sign-off clocks): pass in runs 24 and 25, since ff75fbc splits lone
-  far registers and far groups of a leaf onto buffers of their own (run 21: 197 ps on 1 pin;
-  release 1.0: 703 ps on 2,144); the pending row is gone.
-- Clock trees (own clock report): insertion and skew within their limits for every tree at
-  every corner in both modes in runs 24 and 25 (at ss in run 25: clk_core 3.143 and 0.470 ns,
-  clk_fab 3.294 and 0.532 ns), since the ECO of 3f96d06 lines the trunk taps up again on the
-  routed wires (clk_fab's skew 0.731 ns in run 21).
-- Netlist size and stage run times: 81,359 cells; release 1.0's database took about 2 h 10 min
-  of stage time from an empty build folder to the end of the sign-off run, and the own checks
-  20 min more (`runs/13`); run 15's stages from the clock tree to the GDS took about 109 min,
-  64 of them in the ECO's two rounds, and its sign-off run 40 min (`runs/15`); run 17's stages
-  from detailed placement to the GDS took about 143 min, 92 of them in the ECO, with trials
-  beside it (`runs/17`); run 20's stages from an empty build folder to the GDS took 3 h 8 min
-  beside run 21 and trials, 98 min of it in the ECO, and its sign-off run about 57 min
-  (`runs/20`); run 24's stages from an empty build folder to the GDS took 2 h 23 min of stage
-  time, 68 min of it in the ECO, its sign-off run about 45 min and its own checks 23 min
-  (`runs/24`); run 25's took 3 h 33 min, its detailed route and ECO slowed by a second ECO
-  beside them (`runs/25`).
-- The measured asks: the hold-buffer share by stage (`scripts/area_report.tcl`) and the hold
-  report by domain pair and SRAM pin group (`scripts/hold_report.tcl`), with
-  `scripts/record_tables.tcl` printing both as tables in `runs/13_release_1_0.rst`,
-  `runs/14_closure.rst` to `runs/25_clock_slew.rst`.
+- Every sign-off check in run 25, with no row left in `signoff/pending`.
+- Global-route overflow, none since the one read bus of 861c634.
+- Netlist size, 81,359 cells.
+- The measured asks. `scripts/area_report.tcl` gives the hold-buffer share by stage and
+  `scripts/hold_report.tcl` the hold report by domain pair and SRAM pin group.
+  `scripts/record_tables.tcl` prints both as tables in every run record from
+  `runs/13_release_1_0.rst` to `runs/25_clock_slew.rst`.
 - The hand-off views (`make handoff`) and their readback (`make handoff_check`) on release
-  1.1's database (run 25), and on runs 24 and 13; `doc/integration.rst` for chip integration,
-  with release 1.1's figures.
-- Hold (sign-off): passes at every corner in both modes in runs 16, 17, 20, 21, 24 and 25. Run 15 missed by 0.014 ns
-  at ff on one scan input, after its ECO's second round made two clock gates larger behind its
-  own hold repair; 153259b makes them larger ahead of it. Run 14's shift misses at the map_data inputs
-  pass since run 15, whose ECO lists shift-hold endpoints in a session with the shift
-  constraints and delays them.
-- Antenna (sign-off): no net in runs 16 to 25. Run 14's four met5 nets, which no number of diodes
-  mends, take a buffer beside their pins since run 15, and diode rounds now follow the ECO's
-  last reroute.
+  1.1's database (run 25), and on runs 24 and 13. `doc/integration.rst` is written for chip
+  integration, with release 1.1's figures.
 
-Open: no sign-off item (`signoff/pending` lists none). Weaknesses and items outside
-sign-off:
+Open: no sign-off item (`signoff/pending` lists none). These weaknesses and items outside
+sign-off remain:
 
-- Setup at ss holds by 1.3 ps in run 25 (+0.025 ns in run 24): the worst paths run from
-  `u_timestamp/timestamp_value` over about 4.3 mm of buf_16 wire buffers to the classifier's
-  stamp compare, so the timestamp unit's core-side registers stand far from their reader.
-  The ECO's 50 ps setup margin left three endpoints between 0 and 50 ps on its own extraction.
-- The clocked-reset minimum for rst_core_n (6 clk_core cycles) rests on a written worst-case sum
-  with 1.8 ns of margin (`doc/design_review.rst`, C1).
-- Clock-pin slew at every clock-tree pin is not an own check: the constraints set no
-  `set_max_transition -clock_path`, and sign-off's clocks check judges clock slew.
-- Runs 14 to 21 have no hand-off views or readback of their own; runs 24 and 25 have both.
-- The core reset still reaches the timestamp unit's gray-code synchronizer by way of the west
-  end of the die (2.2 ns of recovery slack at ss): its tree has more loads than the timestamp
-  fix of 8f9bdb9 rebuilds.
+- Setup at ss holds by only 1.3 ps in run 25 (+0.025 ns in run 24). The worst paths run from
+  `u_timestamp/timestamp_value` through twelve buf_16 wire buffers (4.3 ns) to the
+  classifier's stamp compare, because the timestamp unit's core-side registers stand far from
+  their reader. The ECO's 50 ps setup margin left three endpoints between 0 and 50 ps.
+- The clocked-reset minimum for rst_core_n (6 clk_core cycles) rests on a written worst-case
+  sum with 1.8 ns of margin (`doc/design_review.rst`, C1).
+- Clock-pin slew at every clock-tree pin is not an own check, because the constraints set no
+  `set_max_transition -clock_path`. Sign-off's clocks check judges clock slew.
+- Runs 14 to 21 have no hand-off views or readback of their own. Runs 24 and 25 have both.
+- The core reset still reaches the timestamp unit's Gray-code synchronizer by way of the west
+  end of the die, with 2.2 ns of recovery slack at ss. Its tree has more loads than the
+  timestamp fix of 8f9bdb9 rebuilds.
 - Every timing and power figure through the nine SRAMs rests on their typical-only Liberty and
   is an estimate at ss and ff.
-
-## RTL freeze
-
-The RTL was frozen at commit ebc0931. Every later change under `rtl/` names, in its commit
-message, the report, review finding or failing test that calls for it:
-
-| commit | change | reason |
-|---|---|---|
-| ae9ee1e | the AHB slave compares against registered copies of the port-0 writes | FIFO head to `u_ahb/state` path, -1.242 ns after the tree (`runs/08`) |
-| 3017980 | LANES other than 2 stops elaboration | the plan specifies only 2 |
-| a28e60b | the report unit holds the second word's slot, not a constant bit | rtl check, `runs/08`, `runs/09` |
-| e534997 | clk_core and clk_fab resets take effect on a clock edge | second review, case 3 |
-| 02a4a03, 234e770 | timestamp valid waits for ts_sync after rst_ts_n; a cut ERROR response keeps its second cycle | review of the clocked resets, C3 and C4 |
-| 1d0ea1d | the map loader takes its write grant from a register | FIFO head to map loader path, -2.030 ns placed (`runs/10`) |
-| 861c634 | the nine read registers drive one 32-bit read bus, chained through the SRAM wrappers in die order | all 71 global-route overflows of `runs/11` sat in the south channel, where the nine separate read buses made 336 of 459 crossings |
-
-The outline is frozen at 5721.48 x 1145.12 um (5:1, `FLOOR_DIE`), from 45% utilization of the
-netlist of ebc0931 (`runs/06`). The lock holds it as the die-area goal.
 
 ## Using the repository
 
@@ -191,6 +110,24 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 `build/` holds every output and is never committed.
 
+## RTL freeze
+
+The RTL was frozen at commit ebc0931. Every later change under `rtl/` names, in its commit
+message, the report, review finding or failing test that calls for it:
+
+| commit | change | reason |
+|---|---|---|
+| ae9ee1e | the AHB slave compares against registered copies of the port-0 writes | FIFO head to `u_ahb/state` path, -1.242 ns after the tree (`runs/08`) |
+| 3017980 | LANES other than 2 stops elaboration | the plan specifies only 2 |
+| a28e60b | the report unit holds the second word's slot, not a constant bit | rtl check, `runs/08`, `runs/09` |
+| e534997 | clk_core and clk_fab resets take effect on a clock edge | second review, case 3 |
+| 02a4a03, 234e770 | timestamp valid waits for ts_sync after rst_ts_n; a cut ERROR response keeps its second cycle | review of the clocked resets, C3 and C4 |
+| 1d0ea1d | the map loader takes its write grant from a register | FIFO head to map loader path, -2.030 ns placed (`runs/10`) |
+| 861c634 | the nine read registers drive one 32-bit read bus, chained through the SRAM wrappers in die order | all 71 global-route overflows of `runs/11` sat in the south channel, where the nine separate read buses made 336 of 459 crossings |
+
+The outline is frozen at 5721.48 x 1145.12 um (5:1, `FLOOR_DIE`), from 45% utilization of the
+netlist of ebc0931 (`runs/06`). The lock holds it as the die-area goal.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the arithmetic, map format, lane pipeline, reports and
@@ -201,4 +138,13 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 - `doc/integration.rst`: pins, supply, clocks, resets, test mode and views for chip integration.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `tb/README.rst` and `model/README.rst`: the bench's runs and the model.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/README.rst`: the table of runs, release 1.1's run against earlier runs, the history of
+  each sign-off check and the stage times. `runs/` also holds a record of each run that decided
+  something.
+
+## Releases
+
+| release | commit | run | status |
+|---|---|---|---|
+| 1.0 | 6b214c2 | run 13, `runs/13_release_1_0.rst` | not signed off, superseded by 1.1 |
+| 1.1 | b0dbab5 | run 25, `runs/25_clock_slew.rst` | signed off |
