@@ -317,7 +317,9 @@ $(PATCH_BUILD)/stamps/synth-$(PATCH_SYNTH_HASH): | $(STAMPS)/views-$(VIEWS_HASH)
 # copies their fan-in cones from the new netlist. eco/apply.tcl adds them to
 # the routed layout with every other cell in place, and the GDS is streamed
 # from the result as in the base flow.
-PATCH_HASH := $(call hash,eco/cones.py eco/apply.tcl eco/picture.tcl,$(PATCH_SYNTH_HASH) $(GDS_HASH))
+# Setup margin to which the ECO sizes gates on paths that its reroute slowed
+PATCH_SETUP_MARGIN := 0.02
+PATCH_HASH := $(call hash,eco/cones.py eco/apply.tcl eco/picture.tcl,PATCH_SETUP_MARGIN $(PATCH_SYNTH_HASH) $(GDS_HASH))
 
 eco: $(PATCH_BUILD)/stamps/eco-$(PATCH_HASH)
 

@@ -353,3 +353,81 @@ the requirements and the floorplan alone.
      - low
      - :doc:`floorplan` gives the frozen outline and 43.24 um, still above the 40.8 um rule.
      - ``make check_floorplan``
+
+Review of the error interrupt (release 1.2)
+-------------------------------------------
+
+The error interrupt of release 1.2 (:doc:`interface`, Error interrupt) was reviewed against the
+requirements and the changed sections of the specification and RTL alone. The review worked each
+error source, the meeting cases and each reset through the change edge by edge on both clocks,
+and checked them in a cut-down simulation of the status and interrupt logic. It found no fault in
+the RTL change. The faults it found were in the text, and each is fixed there. Covers are the
+stages of the interrupt phase at the end of the ahb run of the patched bench
+(``eco/error_interrupt.patch``, ``tb/README.rst`` of the patched copy).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The row for a STATUS W1C write that meets a new error did not say which cycle meets. With
+       STATUS at 1 and IRQ_ENABLE at 4, a MAP_REJECTED in the write's data phase is set and then
+       cleared with the write, and ahb_irq falls. An error one or two clk_core cycles after the
+       clear sets the bit again, and ahb_irq is low for one clk_fab cycle, although the row said
+       that it stays high.
+     - medium
+     - The text gives the clear's edge (the first clk_core edge after the clk_fab edge that ends
+       the write), says that an earlier error on a bit written with 1 is cleared with it, and
+       gives the one-cycle gap.
+     - ahb run, STATUS clear against a new error: twelve steps of one clk_core cycle, ahb_irq
+       compared with its expected value at every clk_fab edge
+   * - E2
+     - The reset text said that a read sampled at edge 4 of rst_core_n returns the reset value.
+       A clk_fab register that captures at edge 4 takes the value from before that edge, so such
+       a read returns the value before the reset. The sentence is of release 1.1, and the RTL
+       is unchanged.
+     - medium
+     - The text now says that a read captured at a clk_fab edge after edge 4 returns the reset
+       value, and one captured at edge 4 or earlier the value before it. The fall of ahb_irq at
+       the first clk_fab edge after edge 4 is added.
+     - ahb run, each reset alone: with rst_core_n, ahb_irq is high up to edge 4 and low after
+       it, and STATUS and IRQ_STATUS read 0. A read captured exactly at edge 4 is not placed by
+       the bench (open).
+   * - E3
+     - No outcome was given for a write that clears IRQ_ENABLE bit 2 while ERROR rises. With the
+       enable at 4 and an error set in the clk_fab cycle before the write's data phase ends,
+       ahb_irq is registered from the old enable and is high for one clk_fab cycle.
+     - low
+     - A row of Where requests meet in :doc:`interface` gives the pulse, which FREEZE and
+       REPORT_READY share.
+     - ahb run, IRQ_ENABLE write against a new error, twelve steps each way: the pulse seen in
+       two steps. FREEZE and REPORT_READY are not swept (open).
+   * - E4
+     - The reset text named two resets, did not say when rst_fab_n holds ahb_irq low, and did
+       not say whether a FIFO flush or a late map after rst_ts_n raises an error.
+     - low
+     - The text covers all four resets and refers to Ports around a reset in :doc:`interface`
+       for ahb_irq in reset. A flush drops bins without setting FIFO_OVERFLOW, which only a write into a full
+       FIFO sets, and no map is late while the timestamp is not valid.
+     - ahb run, each reset alone in traffic with errors set: rst_fab_n (ahb_irq low from
+       clk_fab edge 3, ERROR and STATUS kept, IRQ_ENABLE cleared), rst_smp_n and rst_ts_n
+       (ahb_irq never falls). Each reset acts once a run, without a phase sweep.
+   * - E5
+     - A driver of release 1.1 that writes all ones to IRQ_ENABLE and acknowledges with all ones
+       to IRQ_STATUS now never sees ahb_irq fall while a STATUS error stays set.
+     - note
+     - Intended. :doc:`interface` and :doc:`integration` say that STATUS must be cleared.
+     - ahb run, last bit and other bits: all ones to IRQ_ENABLE reads 7, all ones to IRQ_STATUS
+       leaves ERROR and ahb_irq high
+
+The review also found these cases to hold: each source raising ahb_irq with the enable set and
+not without; the rise one or two clk_core cycles after the STATUS bit; a new error on another bit
+in any cycle; a W1C of IRQ_STATUS leaving STATUS alone; a set of the enable as ERROR rises or
+falls; rst_core_n, rst_smp_n and rst_ts_n alone; the register map of 0x1C and 0x20 and every
+unchanged register; and the new path, STATUS 3:0 through an OR and the enable into ahb_irq's
+register, as a single-cycle clk_core to clk_fab path without a synchronizer.

@@ -529,7 +529,14 @@ then proceeds as follows.
    other cell moved.
 7. Takes the wires off every net with a new or lost pin, routes them globally
    and in detail, and repairs antennas.
-8. Fills the rows and writes the database, netlists, SDC, abstract, chain list
+8. Extracts the routed block as sign-off does and sizes up gates, in place, on
+   the paths below ``PATCH_SETUP_MARGIN`` of setup slack, then routes their
+   nets again. The detailed router also routes again neighbours that it rips
+   up, and their new coupling moves the delay of paths nearby. In the first
+   ECO run the timestamp-to-stamp path, which release 1.1 met by 1.3 ps, lost
+   10 ps that way (``runs/26_error_interrupt.rst``). A larger cell that would
+   overlap a neighbour is put back, since no cell of release 1.1 may move.
+9. Fills the rows and writes the database, netlists, SDC, abstract, chain list
    and a report of the changed endpoints' slack on wires extracted as sign-off
    extracts them.
 

@@ -13,6 +13,30 @@ Figures on this page come from the routed database of release 1.1, run 25
 Figures that rest on the SRAMs' typical-only timing or power are marked as estimates. Release
 1.0 (run 13) is superseded.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds an error interrupt, applied as a functional ECO to release 1.1's routed block.
+The pins, the outline, the supply grid and every port budget are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Release 1.2
+   * - 0x1C IRQ_STATUS
+     - 0 FREEZE, 1 REPORT_READY
+     - bit 2 ERROR added, read-only, high while any of STATUS bits 3:0 is set
+   * - 0x20 IRQ_ENABLE
+     - bits 1:0
+     - bit 2 added, enables ERROR into ahb_irq
+
+ERROR has no state of its own, and you clear it by clearing the STATUS bits with a W1C write to
+STATUS. A driver written for release 1.1 that writes all ones to IRQ_ENABLE now enables ERROR
+too, and a W1C write of all ones to IRQ_STATUS does not lower ahb_irq while a STATUS error stays
+set. :doc:`interface` gives the timing, the resets and the meeting cases.
+
 Hand-off views
 --------------
 

@@ -610,6 +610,110 @@ for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
 }
 check_antennas -report_file $eco_build/reports/eco_antennas.txt
 
+# Restore setup on paths that rerouted neighbours slowed
+# Besides the touched nets, the detailed router routes again the neighbours
+# that it rips up, and their new coupling moves the delay of paths that pass
+# by. On the first ECO of release 1.2 the AHB's new taps on ingress_latency and
+# the classifier nets around them took 10 ps from the timestamp-to-stamp path,
+# which release 1.1 met by 1.3 ps. The routed block is extracted as sign-off
+# extracts it, and gates on paths below PATCH_SETUP_MARGIN are sized up in
+# place. A larger cell that would overlap a neighbour is put back, since no
+# cell of release 1.1 may move.
+proc extract_corners {database} {
+  foreach corner {slow fast} rc {max min} {
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$::eco_build/route_$rc.spef EXTRACT_RC=$rc \
+      openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) flow/extract.tcl \
+      > $::eco_build/logs/extract_route_$rc.log 2>@1
+    read_spef -corner $corner $::eco_build/route_$rc.spef
+  }
+}
+
+proc overlaps {inst} {
+  set box [$inst getBBox]
+  foreach other [$::block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$near xMin] < [$box xMax] && [$near xMax] > [$box xMin]
+        && [$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+write_db $eco_build/route.odb
+extract_corners $eco_build/route.odb
+report_worst_slack -max -digits 4
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+set sized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "eco: the setup repair added $name"
+  }
+  set old [dict get $masters $name]
+  if {$old eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[overlaps $inst]} {
+    $inst swapMaster [$odb findMaster $old]
+    puts "eco: $name stays $old, a larger cell would overlap a neighbour"
+    continue
+  }
+  puts "eco: $name sized from $old to [[$inst getMaster] getName] for setup"
+  lappend sized $inst
+  if {[dict exists $before $name]} {
+    lappend resized $name
+  }
+}
+set resized_nets 0
+foreach inst $sized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      touch $net
+      incr resized_nets
+    }
+  }
+}
+puts "eco: [llength $sized] cells sized for setup, $resized_nets nets to route again"
+
+# Let the placer see the larger cells, with every cell held where it is
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+if {[llength $sized] > 0} {
+  detailed_route {*}$route_options
+  for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+    puts "eco: antenna repair round $round after sizing"
+    repair_antennas $::env(GRT_DIODE) -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    detailed_route {*}$route_options
+  }
+}
+check_antennas -report_file $eco_build/reports/eco_antennas.txt
+file delete $eco_build/route.odb
+
 # Fill the rows and connect the supplies
 filler_placement $::env(FINAL_FILL_CELLS)
 check_placement -verbose
