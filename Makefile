@@ -53,6 +53,13 @@ GDS_HASH := $(call hash,flow/stream.py,FINAL_CELL_GDS $(FINAL_HASH))
 unexport VIEWS_HASH SDC_HASH SYNTH_HASH FLOORPLAN_HASH PDN_HASH SCAN_HASH GLOBAL_HASH PLACE_HASH \
   CTS_HASH SHIFT_HASH GRT_HASH ROUTE_HASH ECO_HASH FINAL_HASH GDS_HASH
 
+# Keep the helper functions out of every environment
+# Make exports every variable to recipes and, since version 4.4, to $(shell)
+# calls as well. An exported forget would be expanded again for the shell of a
+# later $(call hash,...), with that call's arguments, and delete the files that
+# it hashes.
+unexport hash stage_vars forget run handoff_step
+
 # Forget a stage whose output is gone
 forget = $(if $(wildcard $(2)),,$(shell rm -f $(STAMPS)/$(1)-*))
 $(call forget,views,$(VIEW_DIR)/$(lastword $(SRAM_MACROS)).lef)
