@@ -9,7 +9,8 @@ layer from met1 to met5, so you route nothing across it. It has one supply pair,
 VGND, which you feed at the ends of its met4 and met5 straps.
 
 Figures on this page come from the routed database of release 1.1, run 25
-(``runs/25_clock_slew.rst``, commit b0dbab5), which is signed off (see `What is open`_).
+(``runs/25_clock_slew.rst``, commit b0dbab5), except where `Changes in release 1.2`_ gives
+release 1.2's (run 26). Both releases are signed off (see `What is open`_).
 Figures that rest on the SRAMs' typical-only timing or power are marked as estimates. Release
 1.0 (run 13) is superseded.
 
@@ -37,11 +38,39 @@ STATUS. A driver written for release 1.1 that writes all ones to IRQ_ENABLE now 
 too, and a W1C write of all ones to IRQ_STATUS does not lower ahb_irq while a STATUS error stays
 set. :doc:`interface` gives the timing, the resets and the meeting cases.
 
+The ECO added 80 cells in the AHB slave's area, west of the die's centre, removed 21, sized
+three in place and moved none (run 26, ``runs/26_error_interrupt.rst``). These figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 25)
+     - Release 1.2 (run 26)
+   * - worst setup slack, func at ss
+     - +0.0013 ns
+     - +0.0102 ns, the same timestamp-to-stamp path
+   * - worst hold slack, shift at ff
+     - +0.0472 ns
+     - +0.0469 ns
+   * - worst setup slack, func at tt and ff
+     - +2.8957 and +3.9277 ns
+     - +2.8964 and +3.9280 ns
+   * - placed standard cells
+     - 107,632
+     - 107,694
+   * - clk_fab registers
+     - 482
+     - 483
+
+The other figures on this page are release 1.1's (run 25), and were not all read again on
+release 1.2's database.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/kathakali_eqt/handoff/`` from the final
-database, after ``make gds``. ``make handoff_check`` reads them back (see `Checking the
+``make handoff`` builds release 1.2's views into ``build/kathakali_eqt_eco/handoff/`` from the
+ECO database, and ``make handoff_views`` release 1.1's into ``build/kathakali_eqt/handoff/``. ``make handoff_check`` reads them back (see `Checking the
 views`_).
 
 .. list-table::
@@ -386,13 +415,15 @@ tolerance, or a session that stops.
 What is open
 ------------
 
-Nothing is open at sign-off: release 1.1's sign-off run and its release run (``signoff run
---release``) passed every check at ss, tt and ff in func and shift (``runs/25_clock_slew.rst``).
-Points to know:
+Nothing is open at sign-off. Release 1.2's ``make signoff`` passed both sign-off runs, release
+1.1's and the ECO's, at ss, tt and ff in func and shift, with every own check
+(``runs/26_error_interrupt.rst``). Release 1.1's sign-off run and its release run (``signoff run
+--release``) passed in the same way (``runs/25_clock_slew.rst``). Points to know:
 
-- setup at ss in func holds by 1.3 ps on the worst path, from the timestamp unit's output
-  register over about 4.3 mm of wire buffers to the classifier's stamp compare; any derate or
-  uncertainty that you add beyond the block's constraints comes out of it;
+- setup at ss in func holds by 10.2 ps in release 1.2 (1.3 ps in release 1.1) on the worst
+  path, from the timestamp unit's output register over twelve wire buffers (4.3 ns) to the
+  classifier's stamp compare; any derate or uncertainty that you add beyond the block's
+  constraints comes out of it;
 - every timing and power figure through the SRAMs rests on their typical-only Liberty and is
   an estimate at ss and ff;
 - the model figures of `Timing models`_ hold for the constraints in ``constraints/``; budgets

@@ -215,6 +215,25 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 0
      - sign-off DRC and LVS clean; no antenna net; no pin over the slew limit
      - 81,359 synthesized, 951,126 um2 of cells
+   * - ``26_error_interrupt.rst``
+     - eceeb31, release 1.2 (base stages from an empty folder at db5244e, ``make signoff`` at
+       3a5845c)
+     - release 1.1's GDS and sign-off, the functional ECO, its GDS and sign-off
+     - +0.0102 (ECO sign-off)
+     - 0.000
+     - passes, +0.047 ns at ff in shift (ECO sign-off)
+     - 0
+     - sign-off DRC and LVS clean on both databases; 80 cells added, 21 removed, 0 moved
+     - 81,378 synthesized, 951,471 um2 of cells
+
+Release 1.2
+-----------
+
+Release 1.2 is commit eceeb31, and it is signed off. It adds the error interrupt as a functional
+ECO on release 1.1's final database (``26_error_interrupt.rst``). The base stages ran from an
+empty build folder in a fresh clone and rebuilt release 1.1's database byte for byte, and
+``make signoff`` then gave SIGNOFF PASS for both configurations, with every own check passing
+on both databases.
 
 Release 1.1
 -----------
@@ -356,3 +375,10 @@ Times are as each run record gives them. An empty cell was not recorded.
      - 6,466 s
      -
      - 13 min
+   * - 26
+     - empty build folder to release 1.1's GDS, beside trial ECOs and their sign-off runs; then
+       release 1.2's functional ECO beside release 1.1's sign-off run
+     - 2 h 49 min (sum of the stage times)
+     - 5,455 s (release 1.1's timing ECO); 1,157 s (release 1.2's functional ECO)
+     - 44 min (release 1.1's, at 7 jobs, DRC 2,657 s)
+     -
