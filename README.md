@@ -60,7 +60,7 @@ the runs were built, their figures against earlier runs and the history of each 
 Closed:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`) with every review finding answered in
-  `doc/design_review.rst` (R1 to R22, S1 to S6, C1 to C5, F1 to F3).
+  `doc/design_review.rst` (R1 to R22, S1 to S6, C1 to C5, F1 to F3, and E1 to E5 of release 1.2).
 - The bit-exact reference model and its generated cases, and the full RTL with all nine SRAMs.
   LANES other than 2 stops elaboration.
 - The self-checking testbench (twelve runs), coverage (99.87% lines, 98.90% branches) and
