@@ -253,7 +253,7 @@ class Config:
         elif address == REG_PREAMBLE_MASK:
             self.preamble_mask = data & 0x7FF
         elif address == REG_PILOT_AMPLITUDE:
-            self.pilot_amplitude = data & 0xFFFF
+            self.pilot_amplitude = data & 0x7FFF
         elif address == REG_IRQ_ENABLE:
             self.irq_enable = data & 0x3
 
@@ -513,7 +513,7 @@ class ReportQueue:
     """Two halves; software is taken to release a ready half before the next frame starts."""
 
     def __init__(self, threshold):
-        self.threshold = threshold
+        self.threshold = max(threshold, 1)  # REPORT_THRESHOLD 0 acts as 1
         self.filling = 0
         self.count = [0, 0]
         self.released = [True, True]

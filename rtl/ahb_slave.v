@@ -25,7 +25,7 @@ module ahb_slave (
     output reg  [31:0]  ingress_latency,
     output reg  [15:0]  symbol_half,
     output reg  [10:0]  preamble_mask,
-    output reg  [15:0]  pilot_amplitude,
+    output reg  [14:0]  pilot_amplitude,
 
     // Status from clk_core
     input  wire         map_rejected,
@@ -214,12 +214,14 @@ module ahb_slave (
     reg  [3:0]  read_offset;
     reg         read_registers;
     reg         read_high_word;
-    reg  [1:0]  irq_enable;
+    reg  [2:0]  irq_enable;
     reg  [8:0]  kept_power;
     reg  [7:0]  kept_summary;
     reg  [31:0] register_value;
 
-    wire [1:0]  irq_status = {irq_report_ready, frozen};
+    // Error interrupt, high while any STATUS error bit is set
+    wire        irq_error = |status_sticky;
+    wire [2:0]  irq_status = {irq_error, irq_report_ready, frozen};
 
     always @(*) begin
         case (read_offset)
@@ -228,10 +230,10 @@ module ahb_slave (
             4'h2:    register_value = ingress_latency;
             4'h3:    register_value = {16'd0, symbol_half};
             4'h4:    register_value = {21'd0, preamble_mask};
-            4'h5:    register_value = {16'd0, pilot_amplitude};
+            4'h5:    register_value = {17'd0, pilot_amplitude};
             4'h6:    register_value = {18'd0, pending_maps, timestamp_valid, frozen, map_current, 4'd0, status_sticky};
-            4'h7:    register_value = {30'd0, irq_status};
-            4'h8:    register_value = {30'd0, irq_enable};
+            4'h7:    register_value = {29'd0, irq_status};
+            4'h8:    register_value = {29'd0, irq_enable};
             4'h9:    register_value = {8'd0, half1_count, half0_count, 6'd0, half_ready};
             4'hA:    register_value = {16'd0, drop_count};
             4'hB:    register_value = {16'd0, overflow_count};
@@ -346,8 +348,8 @@ module ahb_slave (
             ingress_latency <= 32'd0;
             symbol_half <= 16'd102;
             preamble_mask <= 11'h5A5;
-            pilot_amplitude <= 16'h5A82;
-            irq_enable <= 2'b00;
+            pilot_amplitude <= 15'h5A82;
+            irq_enable <= 3'b000;
             post_toggle <= 1'b0;
             post_offset <= 4'd0;
             post_data <= 4'd0;
@@ -367,10 +369,10 @@ module ahb_slave (
                     preamble_mask <= ahb_hwdata[10:0];
                 end
                 OFFSET_PILOT_AMPLITUDE: begin
-                    pilot_amplitude <= ahb_hwdata[15:0];
+                    pilot_amplitude <= ahb_hwdata[14:0];
                 end
                 OFFSET_IRQ_ENABLE: begin
-                    irq_enable <= ahb_hwdata[1:0];
+                    irq_enable <= ahb_hwdata[2:0];
                 end
                 default: begin
                 end

@@ -6,7 +6,7 @@ module eq_lane (
     input  wire        port_reset_n,
     input  wire        scan_en,
     input  wire [3:0]  mu_shift,
-    input  wire [15:0] pilot_amplitude,
+    input  wire [14:0] pilot_amplitude,
     input  wire        bin_valid,
     input  wire [10:0] bin_index,
     input  wire [15:0] bin_i,
@@ -291,7 +291,7 @@ module eq_lane (
         .decision (decision_q)
     );
 
-    wire [16:0] pilot_level = negate_9 ? -{pilot_amplitude[15], pilot_amplitude} : {pilot_amplitude[15], pilot_amplitude};
+    wire [16:0] pilot_level = negate_9 ? -{2'b00, pilot_amplitude} : {2'b00, pilot_amplitude};
     wire [16:0] reference_i = pilot_9 ? pilot_level : {decision_i[15], decision_i};
     wire [16:0] reference_q = pilot_9 ? 17'd0 : {decision_q[15], decision_q};
     wire [17:0] error_i = {reference_i[16], reference_i} - {{2{equalized_i_9[15]}}, equalized_i_9};

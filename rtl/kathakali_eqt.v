@@ -114,7 +114,7 @@ module kathakali_eqt #(
     wire [31:0] ingress_latency;
     wire [15:0] symbol_half;
     wire [10:0] preamble_mask;
-    wire [15:0] pilot_amplitude;
+    wire [14:0] pilot_amplitude;
 
     // Ingress FIFO
     wire        fifo_valid;

@@ -88,7 +88,9 @@ module report_unit (
     wire       fill_owned = ~half_closed[fill_half] & ~half_ready[fill_half];
     wire       other_owned = ~half_closed[~fill_half] & ~half_ready[~fill_half];
     wire [8:0] fill_total = {1'b0, fill_count} + {4'd0, event_frame_bursts};
-    wire       fill_fits = fill_owned & (fill_count < report_threshold) & (fill_total <= 9'd128);
+    // REPORT_THRESHOLD 0 acts as 1
+    wire [7:0] threshold = (report_threshold == 8'd0) ? 8'd1 : report_threshold;
+    wire       fill_fits = fill_owned & (fill_count < threshold) & (fill_total <= 9'd128);
     wire       take_other = ~fill_fits & other_owned;
     wire       place_lost = ~fill_fits & ~other_owned;
     wire       place_half = fill_fits ? fill_half : ~fill_half;
