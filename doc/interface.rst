@@ -122,7 +122,8 @@ AHB address map
 
 All accesses are 32-bit words (ahb_hsize = 2) at word-aligned addresses. Any other size, and
 any write to a memory window, gets an ERROR response and has no effect. Reads of unmapped
-addresses return 0.
+addresses return 0. A word write to a read-only register (ID, TIMESTAMP) or to an unmapped address
+completes with OKAY and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,7 @@ Registers
 ---------
 
 Reset values apply after rst_fab_n for configuration and after rst_core_n for status and counts.
+Bits outside a register's fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +232,7 @@ Reset values apply after rst_fab_n for configuration and after rst_core_n for st
    * - 0x24
      - REPORT_STATUS
      - 0 HALF0_READY, 1 HALF1_READY, 15:8 HALF0_COUNT, 23:16 HALF1_COUNT (R); writing 1 to bit 0
-       or 1 releases that half
+       or 1 releases that half if it is ready and has no effect otherwise
      - R, W
      - 0
      - report queue hand-over
@@ -313,8 +315,10 @@ Where requests meet
    * - Both halves owned by software at a frame start
      - The frame's reports are lost and counted, and its bursts do not update the modem table.
    * - FIFO full while the FFT sends (fft_valid cannot be held off)
-     - The bin and the rest of its symbol are dropped; the symbol is counted in OVERFLOW_COUNT;
-       the FIFO resumes at the next symbol start.
+     - The bin and the rest of its symbol are dropped, and the FIFO resumes at the next symbol
+       start. The write side marks the entry that it writes there, and the truncated symbol is
+       counted in OVERFLOW_COUNT when that entry is read. An overflow that rst_smp_n clears
+       before then is not counted.
    * - IRQ_STATUS.FREEZE cleared while a probe's preamble is still arriving
      - The freeze is set again at the end of that probe's final preamble.
    * - W1C write to STATUS in the same cycle as a new error
@@ -373,7 +377,10 @@ edge 1. rst_smp_n and rst_ts_n act as soon as the pin falls.
      - from the fall to edge 2 after the rise
      - timestamp counter and its valid flag, which stays low until the next ts_sync. While it is
        low no map becomes current or is discarded as late.
-     - everything else, including the current map
+     - everything else, including the current map. Maps pending at the reset keep their start
+       times and are compared with the new count once its flag rises, and every later map waits
+       behind them. The same holds after a ts_sync that restarts a running count. Apply
+       rst_core_n to discard maps made for the old count.
      - 4 clk_ts cycles (390.6 ns)
 
 An SRAM word written in the cycle in which rst_core_n takes effect holds either its old value or

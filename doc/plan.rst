@@ -205,8 +205,10 @@ Ingress
 -------
 
 The FIFO's write side runs on clk_smp. A bin is accepted in every cycle with fft_valid high. Its
-subcarrier index is fft_index (0 to 2047). A symbol starts at the first bin after reset and at
-every bin whose index is not larger than the previous bin's index.
+subcarrier index is fft_index (0 to 2047). A symbol starts at the first bin after rst_smp_n and
+at every bin whose index is not larger than the previous bin's index. rst_core_n does not reset the
+write side, so after its flush the next symbol start is found by the index rule against the last
+bin before it, even one that the flush dropped. Only rst_smp_n makes the next bin a symbol start.
 
 Bins are packed into pairs: an entry holds an even subcarrier 2j and the odd one 2j+1. An even bin
 waits for its partner. The entry is written with one half only when the next valid bin is not
@@ -215,12 +217,17 @@ precede it. Each entry carries the pair index j, a valid bit for each half, a sy
 (set when either bin started a symbol; a symbol start always closes the pending half pair first),
 and an overflow flag.
 
-The FIFO holds 16 entries. When a pair completes and the FIFO is full, that bin and the rest of
-its symbol are dropped. The write side sets the overflow flag in the next entry it writes, at the
-next symbol start, and the core counts one truncated symbol (OVERFLOW_COUNT, STATUS.FIFO_OVERFLOW).
-If the FIFO is still full at that symbol start, the run of truncated symbols counts once.
-At the FFT's peak rate of 0.625 pairs a core cycle, the FIFO and the two output buffers absorb a
-dm_ready low time of at least 20 core cycles without loss.
+The FIFO holds 16 entries, and the head register that the classifier reads holds one more. With
+dm_ready low on both lanes, 27 pairs of a symbol are taken (16 entries, the head and 10 credits a
+lane) and the 28th is the first dropped. When a pair completes and the FIFO is full, that bin and
+the rest of its symbol are dropped. The write side sets the overflow flag in the next entry it
+writes, at the next symbol start, and the core counts one truncated symbol (OVERFLOW_COUNT,
+STATUS.FIFO_OVERFLOW). If the FIFO is still full at that symbol start, the run of truncated
+symbols counts once. At the FFT's peak rate of 0.625 pairs a core cycle, the FIFO and the two output buffers absorb a
+dm_ready low time of at least 20 core cycles without loss. An entry that holds one bin takes an
+issue cycle like a pair, so a bin whose partner is not sent counts as a whole pair. Lone bins sent
+back to back at the full clk_smp rate overflow the FIFO. An FFT that sends bins in index order,
+with fft_valid low in the cycle of each skipped index, stays within the rate.
 
 Pairs issue to the lanes in order, one a cycle, when the FIFO holds an entry and both lanes hold an
 output credit. Once issued, a bin never waits.
@@ -246,18 +253,25 @@ map_ready both high. A map for n bursts has 46 + n words in this order:
    * - n+2 to n+44, contexts
      - minislots 6i to 6i+5 of word i (0 to 42; word 42 holds minislots 252 to 255): minislot
        6i+j uses bits 5j+4:5j. Bit 5j+4 marks the minislot assigned, bits 5j+3:5j give its burst
-       (0 to n-1). Bits 31:30 are zero.
+       (0 to n-1) and are ignored when it is not. Bits 31:30 of every word and bits 29:20 of
+       word 42 are reserved (zero).
    * - n+45, check
      - the XOR of all earlier words of the map
 
 The loader stores each map in one of four 64-word slots of the map RAM (slot base 64s): the
 header at offset 0, the start time at 1, descriptor i at 2+i, context word i at 18+i and the check
 word at 61. A map is usable once its check word is written. map_ready is low while no slot is
-free, while the loader is in reset (see :doc:`interface`), and while look-ups keep the loader's
-buffer full (see `MAP loader and classifier`_). A map is rejected (STATUS.MAP_REJECTED, its slot
-freed) when its header is wrong, a descriptor has b outside 1 to 12, P outside 1 to 2 or nonzero high bits,
-a context names a burst n or above, a burst's minislots do not form one unbroken run, a reserved bit is set, or the check word
-differs. After a bad header the loader drops words until a word with the marker arrives.
+free, while the loader is in reset (see :doc:`interface`), while look-ups keep the loader's buffer
+full (see `MAP loader and classifier`_), and from each check word until that word is written into
+the map RAM, because the next header is taken only then (two cycles without look-ups).
+
+A map is rejected (STATUS.MAP_REJECTED, its slot freed) when its header is wrong, a descriptor has
+b outside 1 to 12, P outside 1 to 2 or nonzero high bits, a context names a burst n or above, a
+burst's minislots do not form one unbroken run, a reserved bit is set, or the check word differs.
+A burst that owns no minislot is accepted, and it reports as a burst with no final-preamble bin
+(see `Burst sums and reports`_). After a bad header the loader drops words until a word with the
+marker arrives. A map rejected for a later word is taken whole, all 46 + n words, and the next
+word is read as a header.
 
 Each symbol is stamped at its first bin with ``stamp = TIMESTAMP - INGRESS_LATENCY`` (mod 2**32).
 At every symbol start the oldest pending map is compared with ``d = stamp - start``, read as a
@@ -360,11 +374,13 @@ of minislots, only one burst is open in a symbol at a time. With ``r(v) = v >>> 
   second symbol's estimate, each component ``>>> 4`` (24-bit sums).
 - Power: ``W += (r(hi)**2 + r(hq)**2) >>> 4`` (24 bits) and the bin count n.
 - Summary: the largest ``(|wi| + |wq|) >> 9`` (8 bits) of the weights the coefficient unit
-  computed for the burst.
+  computed for the burst. A probe's summary is taken from the weights computed from its h,
+  although the banks receive h itself.
 
 A burst that has no final-preamble bin in its frame (its preamble is cut off by the frame's end)
-reports modem 0 with angles and power of 0, and does not update the modem table. A burst's final
-preamble symbol must hold at least two of its pairs, so that two bursts never close in
+reports modem 0 and probe 0 with angles and power of 0, and does not update the modem table. Its
+frozen bit and MER are formed as for any other burst (MER 48 when no data bin came). A burst's
+final preamble symbol must hold at least two of its pairs, so that two bursts never close in
 consecutive cycles; a minislot alone holds four.
 
 When the burst's run ends (another burst, a symbol start or a frame end), each complex sum is
@@ -431,9 +447,13 @@ Reports of a frame are placed when the frame starts. Hardware fills one half at 
 frame start, if the half being filled already holds REPORT_THRESHOLD reports or more, or cannot
 take all of the frame's reports, hardware closes it and moves to the other half if software has
 released it. A closed half becomes ready for software (REPORT_STATUS, IRQ_STATUS.REPORT_READY) once
-every frame placed in it is written. If the other half is not released, the frame's reports are
-lost and counted (REPORT_LOST_COUNT, STATUS.REPORT_LOST). Software reads a ready half and releases
-it by writing REPORT_STATUS.
+every frame placed in it is written. Software reads a ready half and releases it by writing
+REPORT_STATUS.
+
+If the other half is not released, the frame's reports are lost and counted (REPORT_LOST_COUNT,
+STATUS.REPORT_LOST), and the closed half stays the half being filled. The next frame goes to it
+once software has released it, and to the other half if only that one is released, so that
+software can read the halves in order.
 
 The modem table holds one 64-bit entry per modem, updated by each of its bursts when the frame's
 reports are written: the low word as report word 0, and the high word with power in bits 24:16 and
@@ -454,9 +474,10 @@ Throughput and latency
 ----------------------
 
 Both lanes together take 2 bins a core cycle, 163.84 M bins/s, against the FFT's peak of
-102.4 M bins/s. The bench measures throughput over a stretch in which the FIFO never runs empty,
-and latency from the FIFO read to dm_valid with dm_ready high. The latency is 9 cycles against the
-limit of 12.
+102.4 M bins/s. The bench measures throughput over a stretch in which the FIFO never runs empty.
+The latency from the FIFO read to dm_valid with dm_ready high is 9 cycles against the limit of 12.
+The bench cannot see the FIFO read, so it bounds the latency from the FFT port, and its figure
+counts crossing cycles and errs high.
 
 Clocks and resets
 -----------------

@@ -681,7 +681,7 @@ class Engine:
                                         state.frozen, power, mer)
             if frame.half is not None:
                 self.reports.append((word1, word0))
-            self.modems[descriptor.modem] = (modem_high_word(power, state.summary), word0)
+                self.modems[descriptor.modem] = (modem_high_word(power, state.summary), word0)
 
     # Bins
 
