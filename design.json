@@ -91,7 +91,7 @@
     "plusargs": [
       "+test=workload",
       "+test=probe",
-      "+test=mapcases",
+      "+test=mapcases,pilot",
       "+test=smallsym +stall=1",
       "+test=ahb",
       "+test=collide",

@@ -518,6 +518,14 @@ def smallsym():
     return CasePlan("smallsym", 4, writes(control=0x0502, latency=2000, mask=0x2D3), symbols, stream)
 
 
+def pilot():
+    # Set bit 15 of PILOT_AMPLITUDE, which the pilot decisions must ignore
+    frame = FramePlan(0, 8, [BurstPlan(88, 4, 1, 0, 99)])
+    symbols = [SymbolPlan(s, [(0, 799)]) for s in range(8)]
+    symbols.append(SymbolPlan(8, [(0, 15)]))
+    return CasePlan("pilot", 5, writes(pilot=0xAFF6), symbols, [("frame", frame)])
+
+
 def main():
     check = "--check" in sys.argv[1:]
     began = time.time()
@@ -525,7 +533,7 @@ def main():
     stale = []
     scratch = tempfile.TemporaryDirectory()
     root = scratch.name if check else CASES
-    for make in (workload, probe, mapcases, smallsym):
+    for make in (workload, probe, mapcases, smallsym, pilot):
         plan = make()
         print("case %s: building" % plan.name, flush=True)
         built = build(plan)

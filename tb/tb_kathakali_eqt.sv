@@ -1357,7 +1357,7 @@ module tb_kathakali_eqt;
       REG_INGRESS_LATENCY: cfg_ingress = data;
       REG_SYMBOL_HALF:     cfg_symbol_half = data & 32'hFFFF;
       REG_PREAMBLE_MASK:   cfg_preamble_mask = data & 32'h7FF;
-      REG_PILOT_AMPLITUDE: cfg_pilot = data & 32'hFFFF;
+      REG_PILOT_AMPLITUDE: cfg_pilot = data & 32'h7FFF;
       REG_IRQ_ENABLE:      cfg_irq_enable = data & 32'h7;
       default: ;
     endcase
@@ -1838,6 +1838,32 @@ module tb_kathakali_eqt;
   // Model case runs and the workload figures
   // ---------------------------------------------------------------------------------------------
 
+  // A run plays the model cases that +test names, separated by commas (mapcases,pilot)
+  string case_names [$];
+
+  function automatic bit is_case(input string name);
+    return name == "workload" || name == "probe" || name == "mapcases" || name == "smallsym" || name == "pilot";
+  endfunction
+
+  // Split +test into model cases, or leave the list empty for any other test
+  function automatic void cases_from_test();
+    int first;
+    bit all_cases;
+    case_names.delete();
+    first = 0;
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        case_names.push_back(test_name.substr(first, n - 1));
+        first = n + 1;
+      end
+    all_cases = 1;
+    foreach (case_names[n])
+      if (!is_case(case_names[n]))
+        all_cases = 0;
+    if (!all_cases)
+      case_names.delete();
+  endfunction
+
   // Measure throughput over one long preamble symbol fed faster than the lanes take it
   task automatic throughput_stretch();
     int unsigned count;
@@ -1887,7 +1913,7 @@ module tb_kathakali_eqt;
 
   task automatic test_case_run(input string name);
     int stall;
-    watchdog_us = name == "workload" ? 1500.0 : 800.0;
+    watchdog_us = $realtime / 1000.0 + (name == "workload" ? 1500.0 : 800.0);
     if ($value$plusargs("stall=%d", stall) && stall != 0) begin
       ready_mode = 1;
       map_bubbles = 1;
@@ -2175,7 +2201,7 @@ module tb_kathakali_eqt;
     begin_stage("register read and write");
     rw_addr = '{REG_CONTROL, REG_INGRESS_LATENCY, REG_SYMBOL_HALF, REG_PREAMBLE_MASK, REG_PILOT_AMPLITUDE,
                 REG_IRQ_ENABLE};
-    rw_mask = '{32'h0000FF0F, 32'hFFFFFFFF, 32'h0000FFFF, 32'h000007FF, 32'h0000FFFF, 32'h00000007};
+    rw_mask = '{32'h0000FF0F, 32'hFFFFFFFF, 32'h0000FFFF, 32'h000007FF, 32'h00007FFF, 32'h00000007};
     patterns = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A, random32()};
     foreach (rw_addr[r])
       foreach (patterns[p]) begin
@@ -3369,6 +3395,91 @@ module tb_kathakali_eqt;
     end
   endtask
 
+  // REPORT_THRESHOLD 0 from reset, which must act as 1
+  logic [63:0] threshold_entry [5];
+
+  // Send the map of the bursts set so far and start its symbol
+  task automatic threshold_frame(input int bursts);
+    int unsigned count;
+    count = ts_count + 30;
+    build_map(bursts, 1, start_for(count));
+    push_map();
+    expect_bins(bursts, 0, 0);
+    bins_played = 0;
+    fork
+      symbol_at(count);
+    join_none
+    wait_bins_played(32);
+    wait_core(30);
+  endtask
+
+  task automatic report_threshold_zero();
+    logic [31:0] word0;
+    logic [31:0] word1;
+    reset_all();
+    config_defaults();
+    begin_stage("REPORT_THRESHOLD 0 from reset");
+    pulse_ts_sync();
+    timestamp_lock();
+
+    // Set REPORT_THRESHOLD 0 and keep each burst's modem entry from before
+    config_write(REG_CONTROL, 32'h00000004);
+    for (int m = 0; m < 5; m++) begin
+      modem_read(450 + m);
+      threshold_entry[m] = {modem_high, modem_low};
+    end
+
+    // Place a frame of two bursts in the empty half 0, which must stay open
+    bins_clear();
+    bins_range(0, 2047);
+    fb_count = 2;
+    burst_set(0, 0, 7, 450, 4, 1, 0);
+    burst_set(1, 8, 15, 451, 6, 1, 0);
+    threshold_frame(2);
+    expect_reg(REG_REPORT_STATUS, 32'hFFFFFFFF, 32'h00000200, "REPORT_STATUS at the first frame");
+    expect_reg(REG_IRQ_STATUS, 32'h2, 32'h0, "IRQ_STATUS.REPORT_READY at the first frame");
+    wait_bins_played(bin_count);
+    lanes_drain(4000);
+
+    // Close half 0 with a frame of three bursts, which must go to the released half 1
+    bins_clear();
+    bins_range(0, 2047);
+    fb_count = 3;
+    burst_set(0, 16, 23, 452, 2, 1, 0);
+    burst_set(1, 24, 31, 453, 8, 1, 0);
+    burst_set(2, 32, 39, 454, 5, 1, 0);
+    threshold_frame(3);
+    expect_reg(REG_REPORT_STATUS, 32'h00FFFF02, 32'h00030200, "REPORT_STATUS at the second frame");
+    wait_bins_played(bin_count);
+    lanes_drain(4000);
+
+    // End the second frame with a symbol that has no map
+    bins_clear();
+    bins_range(0, 15);
+    symbol_at(ts_count + 30);
+    wait_core(800);
+    expect_reg(REG_REPORT_STATUS, 32'hFFFFFFFF, 32'h00030201, "REPORT_STATUS after the second frame");
+    expect_reg(REG_IRQ_STATUS, 32'h7, 32'h2, "IRQ_STATUS after the second frame");
+    expect_reg(REG_REPORT_LOST, 32'hFFFF, 0, "REPORT_LOST_COUNT");
+    expect_reg(REG_STATUS, 32'h40F, 32'h400, "STATUS");
+
+    // Check the first frame's reports in half 0 and every burst's modem entry
+    for (int r = 0; r < 2; r++) begin
+      ahb_read(MEM_REPORT0 + 16'(8 * r), word0);
+      ahb_read(MEM_REPORT0 + 16'(8 * r + 4), word1);
+      report_fields(word1, 450 + r, $sformatf("half 0 report %0d", r));
+      modem_read(450 + r);
+      if (modem_low !== word0 || modem_high[24:16] !== word1[20:12])
+        error($sformatf("modem %0d holds %h %h, not report %0d (%h %h)", 450 + r, modem_high, modem_low, r,
+                        word1, word0));
+    end
+    for (int m = 0; m < 5; m++) begin
+      modem_read(450 + m);
+      if ({modem_high, modem_low} === threshold_entry[m])
+        error($sformatf("modem %0d not updated by its frame", 450 + m));
+    end
+  endtask
+
   // Clear IRQ_STATUS.FREEZE around the moment a probe sets it
   task automatic freeze_clear_sweep();
     int  stuck;
@@ -3599,6 +3710,7 @@ module tb_kathakali_eqt;
     fork
       irq_watch();
     join_none
+    report_threshold_zero();
     bench_setup();
     bank_collision_sweep();
     report_ownership();
@@ -5351,7 +5463,8 @@ module tb_kathakali_eqt;
     join_none
 
     tests_start = 1;
-    if (!(test_name == "workload" || test_name == "probe" || test_name == "mapcases" || test_name == "smallsym" ||
+    cases_from_test();
+    if (!(case_names.size() > 0 ||
           test_name == "ahb" || test_name == "collide" || test_name == "compare" || test_name == "overflow" ||
           test_name == "resets" || test_name == "sweep" || test_name == "testmode")) begin
       error($sformatf("unknown test %s", test_name));
@@ -5363,8 +5476,9 @@ module tb_kathakali_eqt;
 
   initial begin
     wait (tests_start);
-    if (test_name == "workload" || test_name == "probe" || test_name == "mapcases" || test_name == "smallsym") begin
-      test_case_run(test_name);
+    if (case_names.size() > 0) begin
+      foreach (case_names[n])
+        test_case_run(case_names[n]);
       finish_run();
     end
   end
