@@ -88,8 +88,8 @@ define run
 endef
 
 .PHONY: views synth floorplan pdn scan global_place place cts shift_hold global_route detail_route eco final gds \
-  handoff handoff_views handoff_check handoff_check_views power_sources signoff own_checks check_floorplan check_global ci tcl clean \
-  eco_sources hashes nested_hashes eco_synth eco
+  handoff handoff_check power_sources signoff own_checks check_floorplan check_global ci tcl clean \
+  hashes nested_hashes
 
 views: $(STAMPS)/views-$(VIEWS_HASH)
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
@@ -182,12 +182,7 @@ HANDOFF_MODES := func shift
 handoff_step = HANDOFF_STEP=$(1) $(2) $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$(3).log 2>&1 \
   || { echo "handoff: $(3) failed, see $(LOGS)/handoff_$(3).log"; exit 1; }; echo "handoff: $(3)"
 
-# Release 1.2's views come from the ECO database; 'make handoff_views' alone
-# builds them from the folder that BUILD_DIR names, release 1.1's by default.
-handoff: eco
-	@$(MAKE) --no-print-directory handoff_views BUILD_DIR=$(PATCH_BUILD)
-
-handoff_views:
+handoff: gds
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LOGS)
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
@@ -211,9 +206,6 @@ handoff_views:
 # Reads every view back in OpenROAD, KLayout and OpenSTA, and holds the
 # timing models at ss to the flat timing of the routed block.
 handoff_check:
-	@$(MAKE) --no-print-directory handoff_check_views BUILD_DIR=$(PATCH_BUILD)
-
-handoff_check_views:
 	tclsh scripts/handoff_check.tcl
 
 # Sign-off feed points
@@ -226,36 +218,20 @@ power_sources: pdn
 	  cat $(BUILD_DIR)/power_sources.toml; } > signoff/$(DESIGN).power.toml
 
 # Whole sign-off
-# Every stage from the checkout to release 1.1's GDS and its sign-off, then
-# the ECO of release 1.2, its sign-off and the project's own checks on both
-# databases. Release 1.1's sign-off runs beside the ECO stage, and the ECO's
-# beside the own checks, each with half the jobs. Each part runs even after an
-# earlier one has failed, and the target fails if any of them did.
+# Every stage from the checkout to the GDS, then the sign-off run and, beside
+# it, the project's own checks. Both run even after the other has failed, and
+# the target fails if either did.
 signoff: gds
 	@status=0; \
 	cmp -s <(sed 's/,$$//' $(BUILD_DIR)/power_sources.toml | sort) \
 	  <(grep -v '^#' signoff/$(DESIGN).power.toml | sed 's/,$$//' | sort) || \
 	  { echo "signoff: signoff/$(DESIGN).power.toml differs from the grid, run make power_sources"; status=1; }; \
 	mkdir -p $(LOGS); \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_HALF_JOBS) > $(LOGS)/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	eco=""; \
-	if [ -f $(PATCH_BUILD)/final.gds ]; then \
-	  signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_HALF_JOBS) > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
-	fi; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory own_checks BUILD_DIR=$(PATCH_BUILD) || status=1; \
-	wait $$base || status=1; \
-	echo "signoff: release 1.1"; tail -45 $(LOGS)/signoff_base.log; \
-	if [ -n "$$eco" ]; then \
-	  wait $$eco || status=1; \
-	  echo "signoff: release 1.2"; tail -45 $(LOGS)/signoff_eco.log; \
-	else \
-	  echo "signoff: release 1.2 has no GDS, its sign-off did not run"; status=1; \
-	fi; \
+	wait $$run || status=1; \
+	tail -45 $(LOGS)/signoff.log; \
 	exit $$status
-
-SIGNOFF_HALF_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
 # Project checks
 # The targets that the sign-off command does not measure: the scan flush on
@@ -264,9 +240,8 @@ SIGNOFF_HALF_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 # Each runs even after another has failed.
 own_checks:
 	@status=0; \
-	for check in scan_flush reset_xcheck; do \
-	  scripts/$$check.sh || status=1; \
-	done; \
+	scripts/scan_flush.sh || status=1; \
+	scripts/reset_xcheck.sh --sources "$(SYNTH_RTL)" --synth-stamp $(STAMPS)/synth-$(SYNTH_HASH) || status=1; \
 	for check in clock_report hold_report area_report; do \
 	  $(OPENROAD) scripts/$$check.tcl || status=1; \
 	done; \
@@ -278,77 +253,13 @@ check_floorplan:
 check_global:
 	$(OPENROAD) scripts/check_global.tcl
 
-# Release 1.2 ECO
-# The frozen sources and flow build release 1.1's database unchanged. The
-# ECO patches a copy of the RTL and bench under $(PATCH_BUILD)/src, which the
-# ECO's sign-off configuration reads. Variables here avoid the prefixes of the
-# stage settings, so that no base stage hash moves.
-PATCH_BUILD := $(BUILD_DIR)_eco
-PATCH_SRC := $(PATCH_BUILD)/src
-PATCH_FILE := eco/error_interrupt.patch
-
-# Print the base stage hashes, to show that the ECO leaves them as they were
+# Print the stage hashes
+# A change that leaves them as they were needs no new layout run.
 hashes:
 	@$(foreach stage,VIEWS SYNTH FLOORPLAN PDN SCAN GLOBAL PLACE CTS SHIFT GRT ROUTE ECO FINAL GDS,echo "$(stage) $($(stage)_HASH)";)
 
 nested_hashes:
 	@$(MAKE) --no-print-directory hashes
-
-eco_sources:
-	@rm -rf $(PATCH_SRC)
-	@mkdir -p $(PATCH_SRC)
-	cp -r rtl tb design.json $(PATCH_SRC)/
-	patch -p1 -s -d $(PATCH_SRC) < $(PATCH_FILE)
-	python3 eco/patched_design.py $(PATCH_SRC) > $(PATCH_BUILD)/design.json
-
-# Synthesize the patched RTL with the flow's own script and settings
-# Yosys names its internal cells after the source paths, and the order of its
-# passes follows those names, so it runs inside the copy with the same
-# relative paths as the frozen build.
-PATCH_SYNTH_HASH := $(call hash,$(PATCH_FILE) eco/patched_design.py,$(SYNTH_HASH))
-
-eco_synth: $(PATCH_BUILD)/stamps/synth-$(PATCH_SYNTH_HASH)
-
-$(PATCH_BUILD)/stamps/synth-$(PATCH_SYNTH_HASH): | $(STAMPS)/views-$(VIEWS_HASH)
-	@mkdir -p $(PATCH_BUILD)/stamps $(PATCH_BUILD)/logs $(PATCH_BUILD)/synthesis/reports
-	@rm -f $(PATCH_BUILD)/stamps/synth-*
-	$(MAKE) --no-print-directory eco_sources
-	cd $(PATCH_SRC) && BUILD_DIR=$(abspath $(PATCH_BUILD))/synthesis VIEW_DIR=$(abspath $(VIEW_DIR)) \
-	  SYNTH_ABC_SCRIPT=$(abspath $(SYNTH_ABC_SCRIPT)) $(YOSYS) -c $(abspath flow/synth.tcl) > $(abspath $(PATCH_BUILD))/logs/synth.log 2>&1 \
-	  || { tail -20 $(PATCH_BUILD)/logs/synth.log; exit 1; }
-	@grep -A2 "Chip area for top module" $(PATCH_BUILD)/synthesis/reports/synth_cells.txt | head -3
-	@touch $@
-
-# Apply the ECO to release 1.1's final database
-# eco/cones.py finds the registers whose next state the patch changes and
-# copies their fan-in cones from the new netlist. eco/apply.tcl adds them to
-# the routed layout with every other cell in place, and the GDS is streamed
-# from the result as in the base flow.
-# Setup margin to which the ECO sizes gates on paths that its reroute slowed
-PATCH_SETUP_MARGIN := 0.02
-PATCH_HASH := $(call hash,eco/cones.py eco/apply.tcl eco/picture.tcl,PATCH_SETUP_MARGIN $(PATCH_SYNTH_HASH) $(GDS_HASH))
-
-eco: $(PATCH_BUILD)/stamps/eco-$(PATCH_HASH)
-
-$(PATCH_BUILD)/stamps/eco-$(PATCH_HASH): | $(STAMPS)/gds-$(GDS_HASH) $(PATCH_BUILD)/stamps/synth-$(PATCH_SYNTH_HASH)
-	@rm -f $(PATCH_BUILD)/stamps/eco-*
-	python3 eco/cones.py --base $(BUILD_DIR)/synth.v --patched $(PATCH_BUILD)/synthesis/synth.v \
-	  --patch $(PATCH_FILE) --source $(PATCH_SRC) --netlist $(PATCH_BUILD)/synth.v --top $(DESIGN) \
-	  --liberty $(SLOW_LIB) $(foreach macro,$(SRAM_MACROS),$(VIEW_DIR)/$(macro).lib) \
-	  --work $(PATCH_BUILD)/cones --out $(PATCH_BUILD)/eco_cones.json 2>&1 | tee $(PATCH_BUILD)/logs/cones.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	PATCH_BUILD=$(PATCH_BUILD) /usr/bin/time -f 'eco %e s %M kB' -o $(PATCH_BUILD)/logs/eco.time \
-	  $(OPENROAD) eco/apply.tcl 2>&1 | tee $(PATCH_BUILD)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
-	@cat $(PATCH_BUILD)/logs/eco.time
-	PATCH_BUILD=$(PATCH_BUILD) $(OPENROAD) eco/picture.tcl > $(PATCH_BUILD)/logs/picture.log 2>&1 \
-	  || { tail -5 $(PATCH_BUILD)/logs/picture.log; exit 1; }
-	BUILD_DIR=$(PATCH_BUILD) $(STREAM_PYTHON) flow/stream.py 2>&1 | tee $(PATCH_BUILD)/logs/gds.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	@# Link release 1.1's views and stage databases, which the own checks read
-	@for item in views place.odb cts.odb shift_hold.odb global_route.odb route.odb eco.odb; do \
-	  ln -sfn ../$(notdir $(BUILD_DIR))/$$item $(PATCH_BUILD)/$$item; \
-	done
-	@touch $@
 
 # Continuous integration
 # The model, the bench checks, the flow through global placement, the early
@@ -363,9 +274,6 @@ ci:
 	python3 model/gen_cases.py --check
 	@echo "ci: sign-off of sources and bench"
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff_sources
-	@echo "ci: sign-off of release 1.2's patched sources and bench"
-	$(MAKE) --no-print-directory eco_sources
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff_eco_sources
 	@echo "ci: flow through global placement"
 	$(MAKE) global_place GLOBAL_SCRIPT=flow/ci_global_place.tcl
 	$(MAKE) check_global

@@ -362,8 +362,8 @@ requirements and the changed sections of the specification and RTL alone. The re
 error source, the meeting cases and each reset through the change edge by edge on both clocks,
 and checked them in a cut-down simulation of the status and interrupt logic. It found no fault in
 the RTL change. The faults it found were in the text, and each is fixed there. Covers are the
-stages of the interrupt phase at the end of the ahb run of the patched bench
-(``eco/error_interrupt.patch``, ``tb/README.rst`` of the patched copy).
+stages of the error interrupt phase at the end of the ahb run (:doc:`../tb/README`, Error
+interrupt).
 
 .. list-table::
    :header-rows: 1

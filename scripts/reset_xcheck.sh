@@ -8,13 +8,17 @@ build="${BUILD_DIR:-build/kathakali_eqt}"
 work="${XCHECK_WORK:-$build/reset_xcheck}"
 limit="${XCHECK_TIMEOUT:-600}"
 replacements=()
+listed=""
+synth_stamp=""
 
 while [ $# -gt 0 ]; do
   case "$1" in
     --work) work="$2"; shift 2 ;;
     --timeout) limit="$2"; shift 2 ;;
     --rtl) replacements+=("$2"); shift 2 ;;
-    *) echo "usage: $0 [--work DIR] [--timeout SECONDS] [--rtl FILE]..."; exit 2 ;;
+    --sources) listed="$2"; shift 2 ;;
+    --synth-stamp) synth_stamp="$2"; shift 2 ;;
+    *) echo "usage: $0 [--work DIR] [--timeout SECONDS] [--sources 'FILE...' --synth-stamp STAMP] [--rtl FILE]..."; exit 2 ;;
   esac
 done
 
@@ -35,10 +39,23 @@ done
 mkdir -p "$work" || fail "cannot make $work"
 rm -f "$work"/*.v "$work/reset_xcheck.vvp" "$work/simulation.log"
 
-# Read the RTL list
+# Read the RTL list of the build
+# make passes the files that synthesis hashed, with the stamp that the build's
+# synthesis left under that hash. A missing stamp means the build's netlist
+# came from other sources, which this check would then not judge.
+if [ -n "$synth_stamp" ]; then
+  [ -n "$listed" ] || fail "--synth-stamp needs --sources"
+  [ -f "$synth_stamp" ] || fail "$build was not synthesized from these sources (no $synth_stamp)"
+  echo "reset_xcheck: sources of $build's synthesis ($(basename "$synth_stamp"))"
+elif [ -z "$listed" ]; then
+  listed=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+    || fail "cannot read design.json"
+  echo "reset_xcheck: sources from design.json, not tied to a build"
+fi
+
 # A file given with --rtl stands in for the listed file of the same name.
 sources=()
-for file in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); do
+for file in $listed; do
   for replacement in "${replacements[@]}"; do
     if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
       echo "reset_xcheck: $file replaced by $replacement"
@@ -46,6 +63,7 @@ for file in $(python3 -c "import json; print(' '.join(json.load(open('design.jso
     fi
   done
   [ -f "$file" ] || fail "missing $file"
+  echo "reset_xcheck: compiling $file, sha256 $(sha256sum "$file" | cut -c1-16)"
   sources+=("$file")
 done
 echo "reset_xcheck: ${#sources[@]} RTL files"
