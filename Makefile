@@ -43,7 +43,8 @@ SHIFT_HASH := $(call hash,flow/shift_hold.tcl,$(call stage_vars,SHIFT) $(CTS_HAS
 GRT_HASH := $(call hash,flow/global_route.tcl,$(call stage_vars,GRT) $(SHIFT_HASH))
 ROUTE_HASH := $(call hash,flow/detail_route.tcl,$(call stage_vars,ROUTE) $(GRT_HASH))
 ECO_HASH := $(call hash,flow/eco.tcl flow/extract.tcl flow/shift_check.tcl,$(call stage_vars,ECO) $(ROUTE_HASH))
-FINAL_HASH := $(call hash,flow/finish.tcl,$(call stage_vars,FINAL) $(ECO_HASH))
+SKEW_HASH := $(call hash,flow/clock_skew.tcl flow/extract.tcl flow/shift_check.tcl,$(call stage_vars,SKEW) $(ECO_HASH))
+FINAL_HASH := $(call hash,flow/finish.tcl,$(call stage_vars,FINAL) $(SKEW_HASH))
 GDS_HASH := $(call hash,flow/stream.py,FINAL_CELL_GDS $(FINAL_HASH))
 
 # Keep the hashes out of the environment of a nested make
@@ -51,7 +52,7 @@ GDS_HASH := $(call hash,flow/stream.py,FINAL_CELL_GDS $(FINAL_HASH))
 # computed. An exported SYNTH_HASH would be one of them in a nested make, which
 # would then compute other hashes and build every stage again.
 unexport VIEWS_HASH SDC_HASH SYNTH_HASH FLOORPLAN_HASH PDN_HASH SCAN_HASH GLOBAL_HASH PLACE_HASH \
-  CTS_HASH SHIFT_HASH GRT_HASH ROUTE_HASH ECO_HASH FINAL_HASH GDS_HASH
+  CTS_HASH SHIFT_HASH GRT_HASH ROUTE_HASH ECO_HASH SKEW_HASH FINAL_HASH GDS_HASH
 
 # Keep the helper functions out of every environment
 # Make exports every variable to recipes and, since version 4.4, to $(shell)
@@ -74,6 +75,7 @@ $(call forget,shift,$(BUILD_DIR)/shift_hold.odb)
 $(call forget,grt,$(BUILD_DIR)/global_route.odb)
 $(call forget,route,$(BUILD_DIR)/route.odb)
 $(call forget,eco,$(BUILD_DIR)/eco.odb)
+$(call forget,skew,$(BUILD_DIR)/skew.odb)
 $(call forget,final,$(BUILD_DIR)/final.odb)
 $(call forget,gds,$(BUILD_DIR)/final.gds)
 
@@ -87,7 +89,7 @@ define run
 	@touch $(STAMPS)/$(1)-$(3)
 endef
 
-.PHONY: views synth floorplan pdn scan global_place place cts shift_hold global_route detail_route eco final gds \
+.PHONY: views synth floorplan pdn scan global_place place cts shift_hold global_route detail_route eco skew final gds \
   handoff handoff_check power_sources signoff own_checks check_floorplan check_global ci tcl clean \
   hashes nested_hashes
 
@@ -103,6 +105,7 @@ shift_hold: $(STAMPS)/shift-$(SHIFT_HASH)
 global_route: $(STAMPS)/grt-$(GRT_HASH)
 detail_route: $(STAMPS)/route-$(ROUTE_HASH)
 eco: $(STAMPS)/eco-$(ECO_HASH)
+skew: $(STAMPS)/skew-$(SKEW_HASH)
 final: $(STAMPS)/final-$(FINAL_HASH)
 gds: $(STAMPS)/gds-$(GDS_HASH)
 
@@ -143,7 +146,10 @@ $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/grt-$(GRT_HASH)
 $(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl,$(ECO_HASH))
 
-$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/eco-$(ECO_HASH)
+$(STAMPS)/skew-$(SKEW_HASH): | $(STAMPS)/eco-$(ECO_HASH)
+	$(call run,skew,$(OPENROAD) flow/clock_skew.tcl,$(SKEW_HASH))
+
+$(STAMPS)/final-$(FINAL_HASH): | $(STAMPS)/skew-$(SKEW_HASH)
 	$(call run,final,$(OPENROAD) flow/finish.tcl,$(FINAL_HASH))
 
 $(STAMPS)/gds-$(GDS_HASH): | $(STAMPS)/final-$(FINAL_HASH)
@@ -256,7 +262,7 @@ check_global:
 # Print the stage hashes
 # A change that leaves them as they were needs no new layout run.
 hashes:
-	@$(foreach stage,VIEWS SYNTH FLOORPLAN PDN SCAN GLOBAL PLACE CTS SHIFT GRT ROUTE ECO FINAL GDS,echo "$(stage) $($(stage)_HASH)";)
+	@$(foreach stage,VIEWS SYNTH FLOORPLAN PDN SCAN GLOBAL PLACE CTS SHIFT GRT ROUTE ECO SKEW FINAL GDS,echo "$(stage) $($(stage)_HASH)";)
 
 nested_hashes:
 	@$(MAKE) --no-print-directory hashes

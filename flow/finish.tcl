@@ -1,7 +1,7 @@
 # Fill, final database and hand-off views
 source flow/common.tcl
 
-open_stage eco corners
+open_stage skew corners
 read_built_timing
 
 # Fill the rows

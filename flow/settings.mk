@@ -352,6 +352,19 @@ ECO_SPLIT_BUFFER ?= sky130_fd_sc_hd__buf_12
 ECO_REPEATER_SPACING ?= 800
 ECO_CLOCK_REPEATER ?= sky130_fd_sc_hd__clkbuf_16
 
+# Skew of the CTS-built trees on the routed wires
+# The tree builder balances gated branches against free ones coarsely. In
+# run 27, clk_smp's free branch (the pair packer, next to the pin) reached
+# its registers at 1.85 ns at ss and the gated FIFO rows at up to 2.46 ns,
+# 0.61 ns against the limit of 0.6. The stage pads the earliest branch, as
+# the ECO lines up the trunk taps, until the late arrivals of each clock in
+# SKEW_CLOCKS spread over at most SKEW_TARGET ns.
+SKEW_CLOCKS ?= clk_smp
+SKEW_TARGET ?= $(ECO_SKEW_TARGET)
+SKEW_GAIN ?= $(ECO_SKEW_GAIN)
+SKEW_STEPS ?= 8
+SKEW_PAD_BUFFER ?= $(CTS_TRUNK_PAD_BUFFER)
+
 # Sign-off
 # Checks that the sign-off run may start side by side
 SIGNOFF_JOBS ?= 14
