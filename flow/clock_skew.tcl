@@ -190,8 +190,21 @@ if {[llength $pads] > 0} {
   detailed_placement
   puts "skew: [unroute_changed $before] nets to route again after [llength $pads] pads"
   global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
-  detailed_route -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc $::build/reports/skew_drc.rpt
+  set options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc $::build/reports/skew_drc.rpt]
+  detailed_route {*}$options
+
+  # Repair antennas on the changed nets
+  # A pad at the top of a branch can hang on the port net, whose long wire
+  # then ends on the pad's small input (run 27, met1 side area 696 against 400).
+  for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
+    if {[check_antennas] == 0} {
+      break
+    }
+    puts "skew: antenna repair round $round"
+    repair_antennas $::env(GRT_DIODE) -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    detailed_route {*}$options
+  }
   check_antennas -report_file $::build/reports/skew_antennas.txt
 } else {
   global_route -end_incremental -congestion_iterations $::env(GRT_REPAIR_ITERATIONS) -allow_congestion
