@@ -54,8 +54,9 @@ proc net_driver {net} {
 }
 
 # Clock buffers and inverters above a register's clock net, nearest first
-# The walk stops at a clock gate, the port, or anything that is not a
-# one-input clock cell.
+# The walk stops at a clock gate, at anything that is not a one-input clock
+# cell, and below the port net. A pad on the port net would take its long
+# wire onto a small input, which broke the antenna rule in run 27.
 proc tree_drivers {net} {
   set drivers {}
   for {set level 0} {$level < 32} {incr level} {
@@ -68,7 +69,7 @@ proc tree_drivers {net} {
       break
     }
     set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       break
     }
     lappend drivers $driver
@@ -194,15 +195,17 @@ if {[llength $pads] > 0} {
     -output_drc $::build/reports/skew_drc.rpt]
   detailed_route {*}$options
 
-  # Repair antennas on the changed nets
-  # A pad at the top of a branch can hang on the port net, whose long wire
-  # then ends on the pad's small input (run 27, met1 side area 696 against 400).
+  # Repair antennas that the routed wires break
+  # The check reads the real wires here, so the repair takes no margin. With
+  # the global route's margin it gave a diode to every net near the limit,
+  # and one more diode on an SRAM read net of 21 put its slew at 0.63 ns at
+  # ss against 0.5 (run 27).
   for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
     if {[check_antennas] == 0} {
       break
     }
     puts "skew: antenna repair round $round"
-    repair_antennas $::env(GRT_DIODE) -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+    repair_antennas $::env(GRT_DIODE) -iterations 1 -ratio_margin 0
     detailed_route {*}$options
   }
   check_antennas -report_file $::build/reports/skew_antennas.txt
