@@ -18,6 +18,7 @@ is a setting in ``flow/settings.mk``.
    global_route  ``flow/global_route.tcl``   ``global_route.odb``   global routes, repair
    detail_route  ``flow/detail_route.tcl``   ``route.odb``          detailed routes, antenna diodes
    eco           ``flow/eco.tcl``            ``eco.odb``            repair on extracted parasitics
+   skew          ``flow/clock_skew.tcl``     ``skew.odb``           pads on the earliest branch of a CTS tree
    final         ``flow/finish.tcl``         ``final.odb``          fill, netlist, DEF, SDC, abstract, picture
    gds           ``flow/stream.py``          ``final.gds``          stream-out with the kit's cell layouts
    ============  ==========================  =====================  ==========================================
@@ -467,6 +468,26 @@ left after 50 minutes: the stage serves the last few endpoints of a nearly
 closed route, not a route that misses by 2 ns. Likewise the first antenna round
 after the detailed route of that pass (776 nets, 3,290 diodes) rerouted for
 over an hour.
+
+Skew of the CTS-built trees
+---------------------------
+
+The tree builder balances a gated branch against a free one coarsely, and the
+ECO lines up only the trunk taps of clk_core and clk_fab. In run 27 the free
+branch of clk_smp, the pair packer's 125 registers next to the pin, was
+reached at 1.85 ns at ss and the gated FIFO rows at up to 2.46 ns, so the
+routed tree missed the skew limit of 0.6 ns by 11 ps. ``flow/clock_skew.tcl``
+extracts the ECO's database and reads the late arrival of every register of
+each clock in ``SKEW_CLOCKS``. From the earliest register it walks up the
+tree, below the port net, and puts a clkbuf_4 pad in front of the highest
+buffer (and its slew clone) whose pad narrows the spread by ``SKEW_GAIN``. It
+repeats this until the spread is within ``SKEW_TARGET``, the ECO's 0.5 ns. It
+then legalizes the pads, routes the changed nets, extracts the result and
+counts the shift hold endpoints below the ECO's margin. A pad on the port net
+takes the net's long wire onto its small input and breaks the antenna rule.
+Antenna rounds without a margin follow the route, because a margin gives a
+diode to every net near the limit, and one SRAM read net that already
+carried 21 diodes then went over the slew limit.
 
 Fill and hand-off views
 -----------------------

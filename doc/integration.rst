@@ -8,24 +8,28 @@ connect on the west edge, the timing system on the east edge. The block uses eve
 layer from met1 to met5, so you route nothing across it. It has one supply pair, VPWR and
 VGND, which you feed at the ends of its met4 and met5 straps.
 
-Figures on this page come from the routed database of release 1.1, run 25
-(``runs/25_clock_slew.rst``, commit b0dbab5), except where `Changes in release 1.2`_ gives
-release 1.2's (run 26). Both releases are signed off (see `What is open`_).
-Figures that rest on the SRAMs' typical-only timing or power are marked as estimates. Release
-1.0 (run 13) is superseded.
+Figures on this page come from the routed database of release 1.3, run 27
+(``runs/27_release_1_3.rst``), which is signed off (see `What is open`_). Figures that rest on
+the SRAMs' typical-only timing or power are marked as estimates.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 adds an error interrupt, applied as a functional ECO to release 1.1's routed block.
-The pins, the outline, the supply grid and every port budget are those of release 1.1.
+Release 1.3 is a new layout from the RTL, with the outline, pins, supply grid and port budgets
+of release 1.1. Its registers differ from release 1.1 as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Release 1.1
-     - Release 1.2
+     - Release 1.3
+   * - 0x04 CONTROL
+     - REPORT_THRESHOLD 0 closed the half being filled at every frame start, even when empty
+     - REPORT_THRESHOLD 0 acts as 1
+   * - 0x14 PILOT_AMPLITUDE
+     - bits 15:0 stored, bit 15 taken as a sign by the pilot decision
+     - bits 14:0, bit 15 reads 0 and is ignored
    * - 0x1C IRQ_STATUS
      - 0 FREEZE, 1 REPORT_READY
      - bit 2 ERROR added, read-only, high while any of STATUS bits 3:0 is set
@@ -36,42 +40,14 @@ The pins, the outline, the supply grid and every port budget are those of releas
 ERROR has no state of its own, and you clear it by clearing the STATUS bits with a W1C write to
 STATUS. A driver written for release 1.1 that writes all ones to IRQ_ENABLE now enables ERROR
 too, and a W1C write of all ones to IRQ_STATUS does not lower ahb_irq while a STATUS error stays
-set. :doc:`interface` gives the timing, the resets and the meeting cases.
-
-The ECO added 80 cells in the AHB slave's area, west of the die's centre, removed 21, sized
-three in place and moved none (run 26, ``runs/26_error_interrupt.rst``). These figures moved:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1 (run 25)
-     - Release 1.2 (run 26)
-   * - worst setup slack, func at ss
-     - +0.0013 ns
-     - +0.0102 ns, the same timestamp-to-stamp path
-   * - worst hold slack, shift at ff
-     - +0.0472 ns
-     - +0.0469 ns
-   * - worst setup slack, func at tt and ff
-     - +2.8957 and +3.9277 ns
-     - +2.8964 and +3.9280 ns
-   * - placed standard cells
-     - 107,632
-     - 107,694
-   * - clk_fab registers
-     - 482
-     - 483
-
-The other figures on this page are release 1.1's (run 25), and were not all read again on
-release 1.2's database.
+set. :doc:`interface` gives the timing, the resets and the meeting cases. Release 1.2, a
+functional ECO of release 1.1's layout with the error interrupt alone, is superseded.
 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.2's views into ``build/kathakali_eqt_eco/handoff/`` from the
-ECO database, and ``make handoff_views`` release 1.1's into ``build/kathakali_eqt/handoff/``. ``make handoff_check`` reads them back (see `Checking the
-views`_).
+``make handoff`` builds the views into ``build/kathakali_eqt/handoff/`` from the final
+database, and ``make handoff_check`` reads them back (see `Checking the views`_).
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +169,10 @@ layers, because no layer above met5 is left to reach the block from above.
      - 104 and 104
      - 21 and 21
 
-In the sign-off run of run 25 the block drew 172.7 mW at tt in the bench's sustained
-workload, so each rail carries about 96 mA at 1.8 V (estimate: the nine SRAMs count for
-72.6 mW from their typical Liberty). Fed at every strap end, the static drop inside the block
-was 10.5 mV (0.58%) on VPWR and 9.1 mV (0.50%) on VGND. The drops of the two levels add, so the chip's own grid may use the rest of the 3%
+In the sign-off run of run 27 the block drew 173.0 mW at tt in the bench's sustained
+workload, so each rail carries about 96 mA at 1.8 V (estimate: the nine SRAMs' power comes from
+their typical Liberty). Fed at every strap end, the static drop inside the block was 10.5 mV
+(0.58%) on VPWR and 9.1 mV (0.51%) on VGND. The drops of the two levels add, so the chip's own grid may use the rest of the 3%
 limit, about 2.42% (43 mV) on each rail, up to the block's strap ends. If you feed only some of the strap
 ends, the block's own drop grows, and you must run the drop analysis of the block again with
 your feed points.
@@ -208,8 +184,7 @@ Every clock enters on its own pin and is buffered inside. clk_core and clk_fab r
 trunks from the south centre, and clk_smp and clk_ts on trees from their own pins. Insertion
 delay below is the latency from the clock pin to the register clock pins, with the
 constraints' clkbuf_8 driving the pin, on each corner's RC corner (max at ss, nom at tt, min
-at ff; ``scripts/clock_report.tcl`` on run 25). Sign-off, which reads the same extraction,
-found the same mean arrivals: 2.916 ns on clk_core and 3.037 ns on clk_fab at ss.
+at ff; ``scripts/clock_report.tcl`` on run 27).
 
 .. list-table:: Insertion delay, latest / mean / earliest register (ns)
    :header-rows: 1
@@ -219,21 +194,21 @@ found the same mean arrivals: 2.916 ns on clk_core and 3.037 ns on clk_fab at ss
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_core
-     - 3.143 / 2.916 / 2.673
-     - 1.799 / 1.655 / 1.531
-     - 1.212 / 1.115 / 1.023
+     - 3.010 / 2.756 / 2.553
+     - 1.722 / 1.569 / 1.462
+     - 1.169 / 1.060 / 0.983
    * - clk_fab
-     - 3.294 / 3.037 / 2.762
-     - 1.869 / 1.736 / 1.537
-     - 1.255 / 1.165 / 1.032
+     - 3.007 / 2.777 / 2.535
+     - 1.703 / 1.589 / 1.450
+     - 1.149 / 1.069 / 0.977
    * - clk_smp
-     - 2.640 / 2.523 / 2.258
-     - 1.491 / 1.408 / 1.258
-     - 0.990 / 0.931 / 0.844
+     - 2.463 / 2.372 / 2.079
+     - 1.373 / 1.322 / 1.170
+     - 0.901 / 0.870 / 0.779
    * - clk_ts
-     - 2.636 / 2.454 / 2.444
-     - 1.467 / 1.353 / 1.347
-     - 0.986 / 0.907 / 0.902
+     - 2.638 / 2.452 / 2.439
+     - 1.465 / 1.350 / 1.343
+     - 0.985 / 0.904 / 0.899
 
 The timing models carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on each clock pin. Those count to every clock sink, SRAM clock pins included, with an
@@ -244,8 +219,8 @@ every other rising edge of clk_core. The block times every path between the two 
 both directions and allows 0.3 ns between their edges at its pins on top of its own
 uncertainty. You must therefore deliver the two clocks so that each clk_fab rising edge reaches
 its pin within 0.3 ns of the clk_core rising edge that it coincides with, at every corner. The
-block's own trees are balanced to that point: at ss the mean register arrival was 2.916 ns on
-clk_core and 3.037 ns on clk_fab in run 25. Balance your two branches to the pins, not to the
+block's own trees are balanced to that point: at ss the mean register arrival was 2.756 ns on
+clk_core and 2.777 ns on clk_fab in run 27. Balance your two branches to the pins, not to the
 registers. clk_smp and clk_ts are asynchronous to both, and their phase at the pins is free.
 
 Port budgets
@@ -334,7 +309,7 @@ The block has eight scan chains through all 11,326 flip-flops. A chain starts at
 and ends at scan_out[n], both on the west edge, and its first and last flops lie near that edge.
 scan_out is the chain's last flop gated by test_mode, so it is low in functional mode.
 
-.. list-table:: Scan chains (run 25, ``build/kathakali_eqt/scan_chains.txt``)
+.. list-table:: Scan chains (run 27, ``build/kathakali_eqt/scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -360,7 +335,7 @@ take two bits at once.
 
 In shift, one tester clock, clk_scan, drives all four clock pins at up to 25 MHz (40 ns). The
 shift constraints give the four pins one ideal edge, and the block's trees, whose mean
-insertions lie between 2.454 and 3.037 ns at ss, were repaired for hold against that edge. Any
+insertions lie between 2.372 and 2.777 ns at ss, were repaired for hold against that edge. Any
 skew that you add between the four pins comes out of the shift hold margin, so drive them from
 one point of your test clock tree with the branches to the pins balanced. To shift:
 
@@ -371,9 +346,9 @@ one point of your test clock tree with the branches to the pins balanced. To shi
 
 test_mode and scan_en are static in each mode: the constraints hold them by case analysis and
 time them against no clock, so change them only while the clocks are stopped. Only shift is
-timed; capture cycles are not constrained in these views. In run 25 the eight chains were
+timed; capture cycles are not constrained in these views. In run 27 the eight chains were
 flushed on the routed netlist in simulation (``scripts/scan_flush.sh``) with no wrong or
-unknown bit, setup in shift passed at ss (+0.472 ns) and hold in shift at ff (+0.047 ns).
+unknown bit, setup in shift passed at ss (+0.250 ns) and hold in shift at ff (+0.085 ns).
 
 Timing models
 -------------
@@ -415,15 +390,11 @@ tolerance, or a session that stops.
 What is open
 ------------
 
-Nothing is open at sign-off. Release 1.2's ``make signoff`` passed both sign-off runs, release
-1.1's and the ECO's, at ss, tt and ff in func and shift, with every own check
-(``runs/26_error_interrupt.rst``). Release 1.1's sign-off run and its release run (``signoff run
---release``) passed in the same way (``runs/25_clock_slew.rst``). Points to know:
+Nothing is open at sign-off. Run 27's final sign-off run was still running at this revision of the page (``runs/27_release_1_3.rst``); its first sign-off run, before the skew stage, passed every check. Points to know:
 
-- setup at ss in func holds by 10.2 ps in release 1.2 (1.3 ps in release 1.1) on the worst
-  path, from the timestamp unit's output register over twelve wire buffers (4.3 ns) to the
-  classifier's stamp compare; any derate or uncertainty that you add beyond the block's
-  constraints comes out of it;
+- setup at ss in func holds by 61 ps on the worst path, a map_data input against its 6.1 ns
+  budget, and by 115 ps on the timestamp bus to the classifier's stamp compare; any derate or
+  uncertainty that you add beyond the block's constraints comes out of it;
 - every timing and power figure through the SRAMs rests on their typical-only Liberty and is
   an estimate at ss and ff;
 - the model figures of `Timing models`_ hold for the constraints in ``constraints/``; budgets

@@ -226,6 +226,21 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - sign-off DRC and LVS clean on both databases; 80 cells added, 21 removed, 0 moved
      - 81,378 synthesized, 951,471 um2 of cells
 
+   * - ``27_release_1_3.rst``
+     - not yet named, release 1.3 (layout from rtl/ at 7044b22, empty folder; skew stage at ac22a39)
+     - GDS, sign-off run, own checks and hand-off views
+     - +0.0610 (sign-off)
+     - 0.000
+     - passes, +0.0529 ns at ff in func (sign-off)
+     - 0
+     - sign-off DRC and LVS clean; no antenna net; clk_smp skew 0.611 ns before the skew stage
+     - 81,371 synthesized, 952,317 um2 of cells
+
+Release 1.3
+-----------
+
+Release 1.3 is not signed off at this commit: run 27's final sign-off run was still running (``27_release_1_3.rst``).
+
 Release 1.2
 -----------
 
@@ -382,3 +397,9 @@ Times are as each run record gives them. An empty cell was not recorded.
      - 5,455 s (release 1.1's timing ECO); 1,157 s (release 1.2's functional ECO)
      - 44 min (release 1.1's, at 7 jobs, DRC 2,657 s)
      -
+   * - 27
+     - empty build folder to GDS, then the skew stage three times, the final stage and the GDS
+     - 2 h 32 min to the first GDS (sum of the stage times)
+     - 4,569 s; skew stage 882 s
+     - first run 47 min (DRC 2,827 s)
+     - about 27 min beside a sign-off run
