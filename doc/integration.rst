@@ -390,7 +390,7 @@ tolerance, or a session that stops.
 What is open
 ------------
 
-Nothing is open at sign-off. Run 27's final sign-off run was still running at this revision of the page (``runs/27_release_1_3.rst``); its first sign-off run, before the skew stage, passed every check. Points to know:
+Nothing is open at sign-off. Release 1.3's sign-off run passed every check at ss, tt and ff in func and shift, with every own check (``runs/27_release_1_3.rst``). Points to know:
 
 - setup at ss in func holds by 61 ps on the worst path, a map_data input against its 6.1 ns
   budget, and by 115 ps on the timestamp bus to the classifier's stamp compare; any derate or

@@ -141,7 +141,12 @@ at ac22a39) gave:
 
 ::
 
-   (still running at this commit: every check that had finished passed, DRC and the record were left)
+   PASS  drc          3 of 3 items passed, 2522 s
+   PASS  lvs          11 of 11 items passed, 1234 s
+   PASS  electrical   19 of 19 items passed, 642 s
+   PASS  slack        45 of 45 items passed, 652 s
+   figures: ... setup_slack_ns=0.061042 hold_slack_ns=0.052924 power_mw=173.03 synth_cells=81371
+   SIGNOFF PASS kathakali_eqt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 .. list-table:: Sign-off slack, worst over each corner, ns (release 1.1, run 25, in brackets)
    :header-rows: 1
@@ -182,7 +187,12 @@ it compiled with its hash, among them ``rtl/ahb_slave.v, sha256 03c03a01fd3aa848
 and the 15-bit PILOT_AMPLITUDE. The check also failed, as it must, when given a synthesis stamp
 that the build does not hold.
 
-``make handoff`` and ``make handoff_check`` were rebuilding and reading the views of this database at this commit. On the first database they passed: the ss models agreed with the flat block within 0.3 ps on every func port check and on all shift port checks but one, a hold at ``scan_out[2]`` 2.1 ps apart, compared and not judged.
+``make handoff`` rebuilt the views from this database and ``make handoff_check`` passed: the
+ss models agree with the flat block within 0.3 ps on all 534 func port checks and on the 32
+shift port checks but one, a hold at ``scan_out[2]`` 2.1 ps apart (compared, not judged), and
+each resolved SDC gives the constraints' worst hold in both modes and worst setup in shift. The
+resolved func SDC gives 0.0590 ns of worst setup where the constraints give 0.0612 ns (see Not
+checked).
 
 CI passed in 15 min 38 s in a fresh clone of 98be86e with an empty HOME, beside the second
 sign-off run; the later commits change the skew stage and documents only, which CI does not run.

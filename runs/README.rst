@@ -227,19 +227,23 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - 81,378 synthesized, 951,471 um2 of cells
 
    * - ``27_release_1_3.rst``
-     - not yet named, release 1.3 (layout from rtl/ at 7044b22, empty folder; skew stage at ac22a39)
+     - c1ec2c5, release 1.3 (layout from rtl/ at 7044b22, empty folder; skew stage at ac22a39)
      - GDS, sign-off run, own checks and hand-off views
      - +0.0610 (sign-off)
      - 0.000
      - passes, +0.0529 ns at ff in func (sign-off)
      - 0
      - sign-off DRC and LVS clean; no antenna net; clk_smp skew 0.611 ns before the skew stage
-     - 81,371 synthesized, 952,317 um2 of cells
+     - 81,371 synthesized, 952,327 um2 of cells
 
 Release 1.3
 -----------
 
-Release 1.3 is not signed off at this commit: run 27's final sign-off run was still running (``27_release_1_3.rst``).
+Release 1.3 is commit c1ec2c5, and it is signed off. Run 27 (``27_release_1_3.rst``) laid the block
+out from ``rtl/`` at 7044b22 in a fresh clone with an empty build folder, and the skew stage of
+ac22a39 padded clk_smp's free branch. ``signoff run --record`` on that database gave SIGNOFF PASS,
+and every own check, ``make handoff`` and ``make handoff_check`` passed on it. Releases 1.1 and 1.2
+are superseded.
 
 Release 1.2
 -----------
@@ -310,17 +314,19 @@ the hold-buffer share (0.58%) and the clock report.
 History of the sign-off checks
 ------------------------------
 
-Every check below passes in run 25. Each note says since when it has passed and which change
-closed it.
+Every check below passes in runs 25 and 27. Each note says since when it has passed and which
+change closed it.
 
-- Slack has been met at every corner in both modes in runs 20, 21, 24 and 25 (their figures are
+- Slack has been met at every corner in both modes in runs 20, 21, 24, 25 and 27 (their figures are
   in the table of runs), with the ECO's 50 ps margins of c8b9cde and acb508c.
-- Hold passes at every corner in both modes in runs 16, 17, 20, 21, 24 and 25. Run 15 missed by
+- Hold passes at every corner in both modes in runs 16, 17, 20, 21, 24, 25 and 27. Run 15 missed by
   0.014 ns at ff on one scan input, after its ECO's second round made two clock gates larger
   behind its own hold repair, and 153259b makes them larger ahead of it. Run 14's shift misses
   at the map_data inputs pass since run 15, whose ECO lists shift-hold endpoints in a session
   with the shift constraints and delays them.
-- Pin slew (electrical) has no pin over 0.5 ns in run 25. The ECO of b54d1d5 mends the clock
+- Pin slew (electrical) has no pin over 0.5 ns in runs 25 and 27. In run 27 the skew stage's
+  second version gave an SRAM read net a 22nd diode at 0.633 ns, and its third takes no antenna
+  margin. The ECO of b54d1d5 mends the clock
   nets over the limit on the routed wires (repeaters along the two clk_fab tap nets that drop
   past a coefficient bank, a clone beside lane 1's held write-back root, clkinv_16 for two tap
   inverters) and puts a data net's part-way buffer on its routed wire where the straight
@@ -329,8 +335,9 @@ closed it.
   registers and far groups of a leaf onto buffers of their own. Its row in ``signoff/pending``
   is gone.
 - The own clock report finds insertion delay and skew within their limits for every tree at
-  every corner in both modes in runs 24 and 25, since the ECO of 3f96d06 lines the trunk taps up
-  again on the routed wires.
+  every corner in both modes in runs 24, 25 and 27, since the ECO of 3f96d06 lines the trunk taps
+  up again on the routed wires. In run 27 clk_smp's CTS-built tree read 0.611 ns at ss after the
+  ECO, and the skew stage of ac22a39 pads its free branch (0.384 ns).
 - Antenna finds no net in runs 16 to 25. Run 14's four met5 nets, which no number of diodes
   mends, take a buffer beside their pins since run 15, and diode rounds now follow the ECO's last
   reroute.
@@ -401,5 +408,5 @@ Times are as each run record gives them. An empty cell was not recorded.
      - empty build folder to GDS, then the skew stage three times, the final stage and the GDS
      - 2 h 32 min to the first GDS (sum of the stage times)
      - 4,569 s; skew stage 882 s
-     - first run 47 min (DRC 2,827 s)
+     - 47 min on the ECO database (DRC 2,827 s); 48 min on the final one (DRC 2,522 s), each at 12 jobs beside the own checks and hand-off
      - about 27 min beside a sign-off run

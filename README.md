@@ -11,11 +11,10 @@ clocks, nine SRAM macros and eight scan chains.
 
 ## Targets and measured results
 
-Figures name their run. `runs/27` is run 27, release 1.3 (commit not yet named; layout from rtl/ at
+Figures name their run. `runs/27` is run 27, release 1.3 (commit c1ec2c5; layout from rtl/ at
 7044b22, flow ac22a39, from an empty build folder), whose figures `runs/signoff.csv` records.
 `runs/25` is release 1.1 (commit b0dbab5) and `runs/26` release 1.2 (commit eceeb31, a
-functional ECO on release 1.1's layout); their figures stand in brackets where a reader may want
-them.
+functional ECO on release 1.1's layout); a figure of theirs is named where it helps.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,19 +31,19 @@ them.
 | hold by domain pair and SRAM pin | tables in the run record | func and shift: every domain pair and SRAM pin group passes at ss, tt and ff (worst +0.053 ns at ff in func) | runs/27, scripts/hold_report.tcl (each corner's RC corner) |
 | static IR drop | <= 3% per rail | 0.58% VPWR (10.5 mV), 0.51% VGND (9.1 mV), at 173.0 mW (estimate: typical-only SRAM power) | runs/27, sign-off ir |
 | global route overflow | 0 | 0 (congestion map of run 27's global route: `runs/27_congestion.png`) | runs/27, global route stage |
-| routing, DRC, LVS | clean | routing and LVS clean on the final database, DRC still running at this commit; clean on run 27's first database (density not checked) | runs/27, sign-off |
+| routing, DRC, LVS | clean | clean (density not checked by the DRC run) | runs/27, sign-off |
 | antennas | none | none | runs/27, sign-off |
 | outline | 5:1, at most 6,551,781 um2 | 5721.48 x 1145.12 um, frozen | runs/06, sign-off goals |
 | cells as placed | about 38,000 (plan estimate) | 81,371 synthesized, 107,955 standard cells placed other than fill, taps and decap (diodes included); the plan gives each unit's synthesized count | runs/10, runs/27 |
 | synthesized cells | <= 114,000 (1.5 x 76,000) | 81,371 | runs/27, sign-off size |
 | RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/27, sign-off coverage |
 | mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/27, sign-off mutants |
-| hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | on run 27's first database: PASS, the ss models within 0.3 ps of the flat block on every func port check and all shift port checks but one (2.1 ps on a scan_out hold, compared, not judged); on the final database still running at this commit | runs/27, make handoff_check |
+| hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS on run 27's final database: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on every func port check and all shift port checks but one (2.1 ps on a scan_out hold, compared, not judged), and each stand-alone SDC gives the constraints' worst hold and shift setup, and func setup 2.2 ps lower (within 10 ps) | runs/27, make handoff_check |
 | CI | about 20 minutes | 15 min 38 s in a fresh clone of 98be86e with an empty HOME, beside run 27's second sign-off run (later commits change the skew stage and documents only); 18 min 48 s at 5ab14a4 beside run 27's detailed route; 17 min 44 s at eceeb31 beside run 26 | `.ci/run` |
 
 ## Status
 
-**Release 1.3 is not signed off at this commit.** The sign-off run of run 27's final database (skew stage of ac22a39) had passed every check that it had finished, DRC and the record were still running, and every own check had passed on that database. The hand-off views were being rebuilt from it.
+**Release 1.3 is commit c1ec2c5, and it is signed off.** In run 27 a fresh clone with an empty build folder laid the block out from `rtl/`, the skew stage padded clk_smp's free branch, and `signoff run --record` on the final database gave SIGNOFF PASS (28 passed). Every own check passed on that database, and `make handoff_check` passed on its views.
 
 Release 1.3 is a new layout from `rtl/` (run 27, `runs/27_release_1_3.rst`). It carries the
 error interrupt of release 1.2, REPORT_THRESHOLD 0 acting as 1 and PILOT_AMPLITUDE as bits 14:0
@@ -69,7 +68,7 @@ Closed:
   supply feed points at the strap ends.
 - The flow from synthesis to GDS, one script per stage (`doc/implementation.rst`), with the
   timing ECO and the skew stage as scripted stages on the routed database.
-- Every sign-off check of run 27's final database that had finished at this commit, and all of them, DRC included, on run 27's first database (before the skew stage).
+- Every sign-off check on run 27's final database, with no row left in `signoff/pending`.
 - The own checks on the delivered sources and database: the scan flush, the four-state reset
   check (which compiles the RTL that the build synthesized, `rtl/ahb_slave.v` of 7044b22
   among it), the clock, hold and area reports. `scripts/record_tables.tcl` prints the hold
@@ -94,7 +93,7 @@ Open: no sign-off item (`signoff/pending` lists none). These weaknesses and item
 - Clock-pin slew at every clock-tree pin is not an own check, because the constraints set no
   `set_max_transition -clock_path`. Sign-off's clocks check judges clock slew.
 - The resolved func SDC of the hand-off views gives a worst setup slack 2.2 ps below the
-  constraints' own (0.0590 against 0.0612 ns in the first readback of run 27), inside the
+  constraints' own (0.0590 against 0.0612 ns in run 27), inside the
   check's 10 ps. The SDC names one register as the reference pin of the port budgets where the
   constraints take the mean arrival.
 - The reference model reports a burst without a final-preamble bin with its descriptor's modem
@@ -167,4 +166,4 @@ netlist of ebc0931 (`runs/06`). The lock holds it as the die-area goal.
 | 1.0 | 6b214c2 | run 13, `runs/13_release_1_0.rst` | not signed off, superseded by 1.1 |
 | 1.1 | b0dbab5 | run 25, `runs/25_clock_slew.rst` | signed off; superseded by 1.3 |
 | 1.2 | eceeb31 | run 26, `runs/26_error_interrupt.rst` | signed off (ECO on 1.1's layout, `kathakali_eqt_eco`); superseded by 1.3 |
-| 1.3 | not yet named | run 27, `runs/27_release_1_3.rst` | sign-off run in progress at this commit |
+| 1.3 | c1ec2c5 | run 27, `runs/27_release_1_3.rst` | signed off |
