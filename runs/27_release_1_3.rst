@@ -194,8 +194,12 @@ each resolved SDC gives the constraints' worst hold in both modes and worst setu
 resolved func SDC gives 0.0590 ns of worst setup where the constraints give 0.0612 ns (see Not
 checked).
 
-CI passed in 15 min 38 s in a fresh clone of 98be86e with an empty HOME, beside the second
-sign-off run; the later commits change the skew stage and documents only, which CI does not run.
+``make signoff`` at c1ec2c5, whose ``runs/signoff.csv`` is this run's, reused every stage of
+the folder and gave SIGNOFF PASS with 29 passed, the record check among them (DRC 3,051 s at
+14 jobs beside the own checks), and every own check passed again.
+
+CI passed in 18 min 0 s in a fresh clone of f5f9d85 with an empty HOME, beside that ``make
+signoff``, and in 15 min 38 s in a fresh clone of 98be86e beside the second sign-off run.
 
 The record tables (``scripts/record_tables.tcl`` on this database):
 

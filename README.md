@@ -39,11 +39,11 @@ functional ECO on release 1.1's layout); a figure of theirs is named where it he
 | RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/27, sign-off coverage |
 | mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/27, sign-off mutants |
 | hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS on run 27's final database: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on every func port check and all shift port checks but one (2.1 ps on a scan_out hold, compared, not judged), and each stand-alone SDC gives the constraints' worst hold and shift setup, and func setup 2.2 ps lower (within 10 ps) | runs/27, make handoff_check |
-| CI | about 20 minutes | 15 min 38 s in a fresh clone of 98be86e with an empty HOME, beside run 27's second sign-off run (later commits change the skew stage and documents only); 18 min 48 s at 5ab14a4 beside run 27's detailed route; 17 min 44 s at eceeb31 beside run 26 | `.ci/run` |
+| CI | about 20 minutes | 18 min 0 s in a fresh clone of f5f9d85 with an empty HOME, beside `make signoff`; 15 min 38 s in a fresh clone of 98be86e beside run 27's second sign-off run; 18 min 48 s at 5ab14a4 beside run 27's detailed route; 17 min 44 s at eceeb31 beside run 26 | `.ci/run` |
 
 ## Status
 
-**Release 1.3 is commit c1ec2c5, and it is signed off.** In run 27 a fresh clone with an empty build folder laid the block out from `rtl/`, the skew stage padded clk_smp's free branch, and `signoff run --record` on the final database gave SIGNOFF PASS (28 passed). Every own check passed on that database, and `make handoff_check` passed on its views.
+**Release 1.3 is commit c1ec2c5, and it is signed off.** In run 27 a fresh clone with an empty build folder laid the block out from `rtl/`, the skew stage padded clk_smp's free branch, and `signoff run --record` on the final database gave SIGNOFF PASS (28 passed). `make signoff` at c1ec2c5 in the same folder, which reused every stage, then gave SIGNOFF PASS with 29 passed (the record check included) and every own check passing, and `make handoff_check` passed on the views of that database.
 
 Release 1.3 is a new layout from `rtl/` (run 27, `runs/27_release_1_3.rst`). It carries the
 error interrupt of release 1.2, REPORT_THRESHOLD 0 acting as 1 and PILOT_AMPLITUDE as bits 14:0
@@ -111,7 +111,7 @@ sign-off and is not part of this repository. The PDK is sky130A under `$PDK_ROOT
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 15 min 38 s in a fresh clone of 98be86e with an empty HOME beside a sign-off run, and 18 min 48 s at 5ab14a4 beside a detailed route |
+| `make ci` | the test command: the model's self-checks, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement without timing weights (`flow/ci_global_place.tcl`) and its check, legalization without repair (`flow/ci_legalize.tcl`), `signoff run --early` on the legalized database and the floorplan check. It took 18 min 0 s in a fresh clone of f5f9d85 with an empty HOME beside a sign-off run, and 18 min 48 s at 5ab14a4 beside a detailed route |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and the slow-corner timing report |
 | `make gds` | every stage on to the routed, filled database and `final.gds` |
 | `make signoff` | every stage, then the sign-off run and, beside it, `make own_checks` on the same build folder |
