@@ -242,8 +242,9 @@ Release 1.3
 Release 1.3 is commit c1ec2c5, and it is signed off. Run 27 (``27_release_1_3.rst``) laid the block
 out from ``rtl/`` at 7044b22 in a fresh clone with an empty build folder, and the skew stage of
 ac22a39 padded clk_smp's free branch. ``signoff run --record`` on that database gave SIGNOFF PASS,
-``make signoff`` at c1ec2c5 gave SIGNOFF PASS with the record check (29 passed), and every own check, ``make handoff`` and ``make handoff_check`` passed on it. Releases 1.1 and 1.2
-are superseded.
+``make signoff`` at c1ec2c5 gave SIGNOFF PASS with the record check (29 passed), and every own
+check, ``make handoff`` and ``make handoff_check`` passed on it. Releases 1.1 and 1.2 are
+superseded.
 
 Release 1.2
 -----------
