@@ -3480,6 +3480,98 @@ module tb_kathakali_eqt;
     end
   endtask
 
+  // Bursts without a final-preamble bin, in frames of both parities
+  // Frames 1 and 2 after reset report three bursts, each with its preamble bins. Frames 3 and 4
+  // take the same report slots and the report unit's per-frame flags of the same frame parity
+  // (the unit keeps two copies, which frames take in turn). Their burst 1 owns no minislot and
+  // their burst 2 owns minislots 16 to 23, whose bins are not sent. Each of those bursts must
+  // report modem 0, probe 0, angles and power 0 and MER 48, and leave the modem table alone
+  // (modem 0's entry included), whatever the earlier frame of its parity reported in its slot.
+  logic [63:0] unseen_entry [6][3];
+  logic [63:0] unseen_kept [6][3];
+
+  // Frame 1's burst 0 reports on modem 0, the entry that a burst without a final-preamble bin
+  // would write
+  function automatic int unseen_modem(input int f, input int b);
+    return f == 1 && b == 0 ? 0 : 460 + 10 * f + b;
+  endfunction
+
+  // Check the three reports of frame f in half h, then release the half
+  task automatic unseen_half(input int f, input int h);
+    logic [31:0] value;
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [15:0] base;
+    ahb_read(REG_REPORT_STATUS, value);
+    if (value[h] !== 1'b1 || (h == 0 ? value[15:8] : value[23:16]) != 3)
+      error($sformatf("REPORT_STATUS %h after frame %0d, expected half %0d ready with 3", value, f, h));
+    base = h == 0 ? MEM_REPORT0 : MEM_REPORT1;
+    for (int b = 0; b < 3; b++) begin
+      ahb_read(base + 16'(8 * b), word0);
+      ahb_read(base + 16'(8 * b + 4), word1);
+      if (f <= 2 || b == 0) begin
+        report_fields(word1, unseen_modem(f, b), $sformatf("frame %0d burst %0d", f, b));
+      end else if (word0 !== 32'h0 || word1 !== 32'h0000_0180) begin
+        error($sformatf("frame %0d burst %0d has no final-preamble bin: report %h %h, expected 00000180 00000000",
+                        f, b, word1, word0));
+      end
+    end
+    if (f <= 2)
+      for (int b = 0; b < 3; b++) begin
+        modem_read(unseen_modem(f, b));
+        unseen_kept[f][b] = {modem_high, modem_low};
+      end
+    reg_write(REG_REPORT_STATUS, 32'(1 << h));
+    reg_write(REG_IRQ_STATUS, 32'h2);
+  endtask
+
+  task automatic unseen_bursts();
+    logic [63:0] entry;
+    logic [63:0] after;
+    begin_stage("bursts without a final-preamble bin");
+    for (int f = 1; f <= 4; f++)
+      for (int b = 0; b < 3; b++) begin
+        modem_read(unseen_modem(f, b));
+        unseen_entry[f][b] = {modem_high, modem_low};
+      end
+    for (int f = 1; f <= 5; f++) begin
+      bins_clear();
+      fb_count = 3;
+      // From frame 3 on, burst 1 owns no minislot and burst 2's bins are not sent
+      bins_range(0, f <= 2 ? 191 : 63);
+      burst_set(0, 0, 7, unseen_modem(f, 0), 4, 1, 0);
+      burst_set(1, f <= 2 ? 8 : 300, f <= 2 ? 15 : 300, unseen_modem(f, 1), 6, 1, 0);
+      burst_set(2, 16, 23, unseen_modem(f, 2), 8, 1, 0);
+      threshold_frame(3);
+      wait_bins_played(bin_count);
+      wait_core(400);
+      lanes_drain(3000);
+
+      // Frame f - 1 ended at this frame's symbol; frames 1 and 3 go to half 0, 2 and 4 to half 1
+      if (f >= 2)
+        unseen_half(f - 1, (f - 2) % 2);
+    end
+
+    // Every burst with preamble bins updated its entry, and no later frame wrote it again; the
+    // bursts without one left their entries alone
+    for (int f = 1; f <= 4; f++)
+      for (int b = 0; b < 3; b++) begin
+        modem_read(unseen_modem(f, b));
+        entry = {modem_high, modem_low};
+        // Frames 1 and 2 are judged by the entry read when their half was checked
+        after = f <= 2 ? unseen_kept[f][b] : entry;
+        if ((f <= 2 || b == 0) && after === unseen_entry[f][b])
+          error($sformatf("modem %0d not updated by frame %0d burst %0d", unseen_modem(f, b), f, b));
+        if (f <= 2 && entry !== unseen_kept[f][b])
+          error($sformatf("modem %0d written again after frame %0d: %h, was %h", unseen_modem(f, b), f,
+                          entry, unseen_kept[f][b]));
+        if (f > 2 && b > 0 && entry !== unseen_entry[f][b])
+          error($sformatf("modem %0d updated by frame %0d burst %0d, which has no final-preamble bin",
+                          unseen_modem(f, b), f, b));
+      end
+    progress("four bursts without a final-preamble bin checked, two in each parity");
+  endtask
+
   // Clear IRQ_STATUS.FREEZE around the moment a probe sets it
   task automatic freeze_clear_sweep();
     int  stuck;
@@ -3711,6 +3803,8 @@ module tb_kathakali_eqt;
       irq_watch();
     join_none
     report_threshold_zero();
+    bench_setup();
+    unseen_bursts();
     bench_setup();
     bank_collision_sweep();
     report_ownership();
