@@ -3480,6 +3480,36 @@ module tb_kathakali_eqt;
     end
   endtask
 
+  // Send the frame set up so far and wait until the lanes have delivered its words
+  task automatic frame_played(input int bursts);
+    threshold_frame(bursts);
+    wait_bins_played(bin_count);
+    wait_core(400);
+    lanes_drain(3000);
+  endtask
+
+  // Check that half h is ready with frame f's reports, count of them
+  task automatic half_ready_check(input int f, input int h, input int count);
+    logic [31:0] value;
+    ahb_read(REG_REPORT_STATUS, value);
+    if (value[h] !== 1'b1 || (h == 0 ? value[15:8] : value[23:16]) != 8'(count))
+      error($sformatf("REPORT_STATUS %h after frame %0d, expected half %0d ready with %0d", value, f, h, count));
+  endtask
+
+  // Release half h and clear IRQ_STATUS.REPORT_READY
+  task automatic half_release(input int h);
+    reg_write(REG_REPORT_STATUS, 32'(1 << h));
+    reg_write(REG_IRQ_STATUS, 32'h2);
+  endtask
+
+  // Check a report of a burst without a final-preamble bin: modem 0, probe 0, angles and power
+  // 0, MER 48
+  task automatic unseen_report(input int f, input int b, input logic [31:0] word0, input logic [31:0] word1);
+    if (word0 !== 32'h0 || word1 !== 32'h0000_0180)
+      error($sformatf("frame %0d burst %0d has no final-preamble bin: report %h %h, expected 00000180 00000000",
+                      f, b, word1, word0));
+  endtask
+
   // Bursts without a final-preamble bin, in frames of both parities
   // Frames 1 and 2 after reset report three bursts, each with its preamble bins. Frames 3 and 4
   // take the same report slots and the report unit's per-frame flags of the same frame parity
@@ -3498,31 +3528,25 @@ module tb_kathakali_eqt;
 
   // Check the three reports of frame f in half h, then release the half
   task automatic unseen_half(input int f, input int h);
-    logic [31:0] value;
     logic [31:0] word0;
     logic [31:0] word1;
     logic [15:0] base;
-    ahb_read(REG_REPORT_STATUS, value);
-    if (value[h] !== 1'b1 || (h == 0 ? value[15:8] : value[23:16]) != 3)
-      error($sformatf("REPORT_STATUS %h after frame %0d, expected half %0d ready with 3", value, f, h));
+    half_ready_check(f, h, 3);
     base = h == 0 ? MEM_REPORT0 : MEM_REPORT1;
     for (int b = 0; b < 3; b++) begin
       ahb_read(base + 16'(8 * b), word0);
       ahb_read(base + 16'(8 * b + 4), word1);
-      if (f <= 2 || b == 0) begin
+      if (f <= 2 || b == 0)
         report_fields(word1, unseen_modem(f, b), $sformatf("frame %0d burst %0d", f, b));
-      end else if (word0 !== 32'h0 || word1 !== 32'h0000_0180) begin
-        error($sformatf("frame %0d burst %0d has no final-preamble bin: report %h %h, expected 00000180 00000000",
-                        f, b, word1, word0));
-      end
+      else
+        unseen_report(f, b, word0, word1);
     end
     if (f <= 2)
       for (int b = 0; b < 3; b++) begin
         modem_read(unseen_modem(f, b));
         unseen_kept[f][b] = {modem_high, modem_low};
       end
-    reg_write(REG_REPORT_STATUS, 32'(1 << h));
-    reg_write(REG_IRQ_STATUS, 32'h2);
+    half_release(h);
   endtask
 
   task automatic unseen_bursts();
@@ -3542,10 +3566,7 @@ module tb_kathakali_eqt;
       burst_set(0, 0, 7, unseen_modem(f, 0), 4, 1, 0);
       burst_set(1, f <= 2 ? 8 : 300, f <= 2 ? 15 : 300, unseen_modem(f, 1), 6, 1, 0);
       burst_set(2, 16, 23, unseen_modem(f, 2), 8, 1, 0);
-      threshold_frame(3);
-      wait_bins_played(bin_count);
-      wait_core(400);
-      lanes_drain(3000);
+      frame_played(3);
 
       // Frame f - 1 ended at this frame's symbol; frames 1 and 3 go to half 0, 2 and 4 to half 1
       if (f >= 2)
@@ -3570,6 +3591,150 @@ module tb_kathakali_eqt;
                           unseen_modem(f, b), f, b));
       end
     progress("four bursts without a final-preamble bin checked, two in each parity");
+  endtask
+
+  // Frozen flags in frames of both parities
+  // Frames 1 and 2 after reset hold a probe as burst 0 and bursts 1 and 2 after it, whose bins are
+  // processed while the banks are frozen; the freeze is cleared after each frame. Frames 3 and 4
+  // take the same report slots and the report unit's per-frame flags of the same frame parity,
+  // with no probe: burst 1 sends its preamble bins and burst 2's bins are not sent. No burst of
+  // frames 3 and 4 may report frozen, whatever the earlier frame of its parity reported.
+  function automatic int frozen_modem(input int f, input int b);
+    return 100 + 10 * f + b;
+  endfunction
+
+  // Check the three reports of frame f in half h, then release the half
+  task automatic frozen_half(input int f, input int h);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [15:0] base;
+    bit          probe;
+    bit          frozen;
+    half_ready_check(f, h, 3);
+    base = h == 0 ? MEM_REPORT0 : MEM_REPORT1;
+    for (int b = 0; b < 3; b++) begin
+      ahb_read(base + 16'(8 * b), word0);
+      ahb_read(base + 16'(8 * b + 4), word1);
+      probe = f <= 2 && b == 0;
+      frozen = f <= 2 && b > 0;
+      if (f > 2 && b == 2)
+        unseen_report(f, b, word0, word1);
+      else if (word1[31:23] != 9'(frozen_modem(f, b)) || word1[22] !== probe || word1[21] !== frozen ||
+                   word1[2:0] !== 3'b000)
+        error($sformatf("frame %0d burst %0d: report word 1 %h, expected modem %0d, probe %0d, frozen %0d", f, b,
+                        word1, frozen_modem(f, b), probe, frozen));
+    end
+    half_release(h);
+  endtask
+
+  task automatic frozen_bursts();
+    begin_stage("frozen flags in later frames of the same parity");
+    for (int f = 1; f <= 5; f++) begin
+      bins_clear();
+      fb_count = 3;
+      // From frame 3 on, burst 0 is no probe and burst 2's bins are not sent
+      bins_range(0, f <= 2 ? 191 : 127);
+      burst_set(0, 0, 7, frozen_modem(f, 0), 4, 1, f <= 2);
+      burst_set(1, 8, 15, frozen_modem(f, 1), 6, 1, 0);
+      burst_set(2, 16, 23, frozen_modem(f, 2), 8, 1, 0);
+      frame_played(3);
+
+      // The probe froze the banks; clear the freeze before the next frame
+      if (f <= 2) begin
+        expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1, $sformatf("IRQ_STATUS.FREEZE after frame %0d's probe", f));
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        expect_reg(REG_STATUS, 32'h200, 32'h0, "STATUS.FROZEN after clearing");
+      end else begin
+        expect_reg(REG_IRQ_STATUS, 32'h1, 32'h0, $sformatf("IRQ_STATUS.FREEZE in frame %0d, which has no probe", f));
+      end
+
+      // Frame f - 1 ended at this frame's symbol; frames 1 and 3 go to half 0, 2 and 4 to half 1
+      if (f >= 2)
+        frozen_half(f - 1, (f - 2) % 2);
+    end
+    progress("frozen flags checked: set in frames 1 and 2, clear in frames 3 and 4");
+  endtask
+
+  // The running summary across a frame without summary taps
+  // The report unit keeps the largest summary of the burst whose taps arrive as a run, and drops
+  // that run at the start of the next frame of its parity. Frame 1 after reset ends with a run of
+  // burst 1 with large weights (bins of small amplitude); frame 2 has no final-preamble bin, so no
+  // summary tap; frame 3 begins with a run of burst 1 with small weights. Frame 3's burst 1 must
+  // write its own summary to its modem entry, not frame 1's.
+  function automatic int running_modem(input int f, input int b);
+    return 150 + 10 * f + b;
+  endfunction
+
+  // Give the bins of minislots first to last components of amplitude low to high, either sign
+  function automatic void bins_scale(input int first_ms, input int last_ms, input int low, input int high);
+    for (int n = 0; n < bin_count; n++)
+      if (bin_index[n] / 8 >= first_ms && bin_index[n] / 8 <= last_ms) begin
+        bin_i[n] = 16'(random32() % 2 == 0 ? random_range(low, high) : -random_range(low, high));
+        bin_q[n] = 16'(random32() % 2 == 0 ? random_range(low, high) : -random_range(low, high));
+      end
+  endfunction
+
+  // Largest (|wi| + |wq|) >> 9 of the weights of the preamble bins of minislots first to last
+  function automatic int summary_of(input int first_ms, input int last_ms);
+    int largest;
+    largest = 0;
+    for (int n = 0; n < bin_count; n++)
+      if (bin_index[n] / 8 >= first_ms && bin_index[n] / 8 <= last_ms) begin
+        logic [31:0] weight;
+        int          wi;
+        int          wq;
+        weight = preamble_weight(bin_index[n], bin_i[n], bin_q[n]);
+        wi = int'($signed(weight[31:16]));
+        wq = int'($signed(weight[15:0]));
+        wi = wi < 0 ? -wi : wi;
+        wq = wq < 0 ? -wq : wq;
+        if ((wi + wq) >> 9 > largest)
+          largest = (wi + wq) >> 9;
+      end
+    return largest;
+  endfunction
+
+  task automatic running_summary();
+    int expected [4];
+    begin_stage("running summary across a frame without summary taps");
+    for (int f = 1; f <= 4; f++) begin
+      bins_clear();
+      fb_count = 2;
+      // Frames 2 and 4 send only bins of minislots 0 to 3, which no burst owns; frame 3's burst 0
+      // owns no minislot
+      if (f == 2 || f == 4) begin
+        bins_range(0, 31);
+        burst_set(0, 100, 107, running_modem(f, 0), 4, 1, 0);
+        burst_set(1, 108, 115, running_modem(f, 1), 6, 1, 0);
+      end else begin
+        bins_range(0, 127);
+        burst_set(0, f == 3 ? 300 : 0, f == 3 ? 300 : 7, running_modem(f, 0), 4, 1, 0);
+        burst_set(1, 8, 15, running_modem(f, 1), 6, 1, 0);
+      end
+      if (f == 1)
+        bins_scale(8, 15, 1000, 2000);
+      if (f == 3)
+        bins_scale(8, 15, 16000, 30000);
+      expected[f - 1] = summary_of(8, 15);
+      frame_played(2);
+
+      // Frame f - 1 ended at this frame's symbol; frames 1 and 3 go to half 0, 2 to half 1
+      if (f >= 2) begin
+        half_ready_check(f - 1, (f - 2) % 2, 2);
+        half_release((f - 2) % 2);
+      end
+    end
+
+    // The stage needs frame 1's summary above frame 3's
+    if (expected[0] <= expected[2])
+      error($sformatf("summaries %0d and %0d do not order frames 1 and 3", expected[0], expected[2]));
+    for (int f = 1; f <= 3; f += 2) begin
+      modem_read(running_modem(f, 1));
+      if (modem_high[7:0] != 8'(expected[f - 1]))
+        error($sformatf("modem %0d (frame %0d burst 1) holds summary %0d, expected %0d", running_modem(f, 1), f,
+                        modem_high[7:0], expected[f - 1]));
+    end
+    progress($sformatf("running summary checked: %0d in frame 1, %0d in frame 3", expected[0], expected[2]));
   endtask
 
   // Clear IRQ_STATUS.FREEZE around the moment a probe sets it
@@ -3805,6 +3970,10 @@ module tb_kathakali_eqt;
     report_threshold_zero();
     bench_setup();
     unseen_bursts();
+    bench_setup();
+    frozen_bursts();
+    bench_setup();
+    running_summary();
     bench_setup();
     bank_collision_sweep();
     report_ownership();
