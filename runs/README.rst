@@ -236,6 +236,16 @@ ideal clocks until the clock tree exists. Records are in the files named in the 
      - sign-off DRC and LVS clean; no antenna net; clk_smp skew 0.611 ns before the skew stage
      - 81,371 synthesized, 952,327 um2 of cells
 
+   * - ``28_report_flags.rst``
+     - 9076f88
+     - sources and bench
+     -
+     -
+     -
+     -
+     -
+     -
+
 Release 1.3
 -----------
 

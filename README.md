@@ -39,7 +39,7 @@ functional ECO on release 1.1's layout); a figure of theirs is named where it he
 | RTL coverage | >= 90% lines and branches | 99.87% lines, 98.90% branches | runs/27, sign-off coverage |
 | mutants | >= 85% of 30, >= 70% of 20 control | 28 of 30, 20 of 20 | runs/27, sign-off mutants |
 | hand-off views read back | each view read in its tool; model port timing within 10 ps of the flat block at ss | PASS on run 27's final database: OpenROAD reads and places the abstract and routes two chip nets to it, KLayout finds one top cell at the LEF size, OpenSTA reads all six models, the ss models agree with the flat block within 0.3 ps on every func port check and all shift port checks but one (2.1 ps on a scan_out hold, compared, not judged), and each stand-alone SDC gives the constraints' worst hold and shift setup, and func setup 2.2 ps lower (within 10 ps) | runs/27, make handoff_check |
-| CI | about 20 minutes | 14 min 40 s in a fresh clone of 0877376 with an empty HOME, alone; 18 min 0 s in a fresh clone of f5f9d85 with an empty HOME, beside `make signoff`; 15 min 38 s in a fresh clone of 98be86e beside run 27's second sign-off run; 18 min 48 s at 5ab14a4 beside run 27's detailed route; 17 min 44 s at eceeb31 beside run 26 | `.ci/run` |
+| CI | about 20 minutes | 13 min 26 s in a fresh clone of 9076f88 with an empty HOME, alone; 14 min 40 s in a fresh clone of 0877376 with an empty HOME, alone; 18 min 0 s in a fresh clone of f5f9d85 with an empty HOME, beside `make signoff`; 15 min 38 s in a fresh clone of 98be86e beside run 27's second sign-off run; 18 min 48 s at 5ab14a4 beside run 27's detailed route; 17 min 44 s at eceeb31 beside run 26 | `.ci/run` |
 
 ## Status
 
@@ -62,13 +62,15 @@ Closed:
 - The bit-exact reference model and its generated cases, and the full RTL with all nine SRAMs.
   LANES other than 2 stops elaboration.
 - The self-checking testbench (twelve runs, with the pilot case played in the mapcases run, and
-  REPORT_THRESHOLD 0 from reset and bursts without a final-preamble bin in the collide run),
-  coverage (99.87% lines, 98.90% branches) and mutants (28 of 30, 20 of 20), which `make ci`
-  runs and which pass in run 27's sign-off. The collide run's stage of bursts without a
-  final-preamble bin came after release 1.3 (0877376) and changes no design file. At 0877376
-  the CI run's design, bench, coverage and mutants checks pass with the figures above, and the
-  stage fails on the RTL with either half of the report unit's per-burst seen flags left
-  uncleared at a frame start. The layout checks were not run again at 0877376.
+  REPORT_THRESHOLD 0 from reset, bursts without a final-preamble bin, frozen flags and the
+  running summary in later frames of the same parity in the collide run), coverage (99.87%
+  lines, 98.90% branches) and mutants (28 of 30, 20 of 20), which `make ci` runs and which pass
+  in run 27's sign-off. The collide run's stages of bursts without a final-preamble bin
+  (0877376) and of frozen flags and the running summary (9076f88) came after release 1.3 and
+  change no design file. At 9076f88 the CI run's design, bench, coverage and mutants checks
+  pass with the figures above, and the stages fail on the RTL with any of the report unit's
+  seen or frozen flag clears at a frame start removed, or the summary run's
+  (`runs/28_report_flags.rst`). The layout checks were not run again after release 1.3.
 - Constraints for func and shift, `design.json` and the sign-off configuration, with the
   supply feed points at the strap ends.
 - The flow from synthesis to GDS, one script per stage (`doc/implementation.rst`), with the
@@ -105,6 +107,8 @@ Open: no sign-off item (`signoff/pending` lists none). These weaknesses and item
   and probe outside strict mode, where the RTL reports modem 0 and probe 0. No generated case
   holds such a burst; the bench checks the RTL's report of four such bursts itself, in the
   collide run.
+- The report unit's clear of its summary rows at a frame start cannot reach a port by reading
+  of the RTL, so no bench run fails with it removed (`tb/README.rst`).
 - Runs 14 to 21 have no hand-off views or readback of their own.
 - Every timing and power figure through the nine SRAMs rests on their typical-only Liberty and
   is an estimate at ss and ff.
